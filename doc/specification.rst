@@ -1,0 +1,239 @@
+EDEC specification
+=================
+
+EDEC is the latent arithmetic decoder of the learned-image codec. The
+hyperprior network writes a mean and a scale index for every latent into
+per-lane parameter maps, the bitstream arrives as 64-bit substream chunks,
+and EDEC returns signed 16-bit latents, eight to a 128-bit word. The block
+has ``LANES`` lanes (6 in this implementation, 4 to 8 allowed), each with
+three interleaved substreams, and each lane decodes one bin per core cycle.
+
+The block is one flat level, ``edec``, in ASAP7 at 900 MHz, with 24 SRAM
+macros. Ports, registers and the rules that hold at them are in
+:doc:`interface`. This document gives the coding algorithm that the
+reference model, the encoder and the RTL share, the pipeline, the memories,
+the clocks and resets, and the floorplan.
+
+Coding algorithm
+----------------
+
+Every rule in this section is bit-exact. The Python model in ``model/``
+implements it and is the reference for the testbench.
+
+Latent parameters
+~~~~~~~~~~~~~~~~~
+
+A parameter-map word holds eight latents. Latent ``i`` of a word occupies
+bits ``16*i+15 : 16*i``: the scale index in the low byte and the mean in the
+high byte.
+
+* The mean is a signed two's-complement number with two fraction bits
+  (range -32.00 to +31.75). Its integer part ``mean_int`` is the mean
+  shifted right arithmetically by two (the floor), and its fraction is
+  ``mean[1:0]``.
+* The scale index is unsigned. The table sees it saturated at 31:
+  ``scale5 = min(scale, 31)``.
+* The CDF table address is ``{scale5[4:0], mean[1:0]}`` (7 bits).
+* The context group is ``scale5[4:2]`` (0 to 7).
+
+The coded value is ``q = latent - mean_int``. Decoding gives
+``latent = mean_int + q``, saturated to the signed 16-bit range. The
+encoder codes only ``|q| <= 32769``; it saturates larger ones, so a latent
+more than 32769 from ``mean_int`` is returned as the nearest codable value.
+
+Binarization
+~~~~~~~~~~~~
+
+A latent is coded as a sequence of bins. Bin kinds and their values:
+
+=========  ======================================  =====================
+bin        value 0 means                            probability source
+=========  ======================================  =====================
+zero       ``q == 0``, latent done                  table field 0, context
+sign       ``q > 0``                                table field 1, context
+gt1        ``|q| == 1``, latent done                table field 2, context
+gt2        ``|q| == 2``, latent done                table field 3, context
+exponent   unary class code, see below              context only
+mantissa   plain bit                                one half (bypass)
+=========  ======================================  =====================
+
+For ``|q| >= 3`` let ``a = |q| - 3`` and the exponent class
+``k = floor(log2(a + 1))``, which is at most 14. The class is sent in
+unary: ``k`` exponent bins of value 1, then one of value 0, except that
+class 14 has no closing 0. The ``k`` mantissa bits of ``a + 1 - 2**k``
+follow, most significant first. A latent takes 1 to 32 bins.
+
+Contexts
+~~~~~~~~
+
+Every substream has 42 private contexts:
+
+* ``kind * 8 + group`` for the zero, sign, gt1 and gt2 bins
+  (kind 0 to 3, group from the scale), contexts 0 to 31;
+* ``32 + min(j, 9)`` for the ``j``-th exponent bin of a latent
+  (``j`` from 0), contexts 32 to 41.
+
+A context holds two 16-bit estimates of the probability that its bin is 0,
+a fast one and a slow one, in units of 2\ :sup:`-16`. Context ``c`` of
+substream ``s`` lives in the context store at word ``21*s + c/2``, in half
+``c mod 2`` (half 0 is bits 31:0, half 1 bits 63:32; in each half the fast
+estimate is in the low 16 bits). A start marks every context of the lane as
+unset; an unset context reads as 0x8000 for both estimates.
+
+The context probability is ``p_ctx = (fast + slow) >> 1``. After a
+context-coded bin with value ``b`` both estimates adapt, with the fast
+shift ``rf`` and the slow shift ``rs`` (register ``RATES``)::
+
+    b == 0:  est = est + ((65535 - est) >> r)
+    b == 1:  est = est - (est >> r)
+
+Probability and range split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For zero, sign, gt1 and gt2 bins the table probability ``p_cdf`` of that
+bin kind is blended with the context, using the kind's 8-bit weight ``w``
+(register ``WEIGHT``)::
+
+    p = p_ctx + ((w * (p_cdf - p_ctx)) >>> 8)     (arithmetic shift, floor)
+
+Exponent bins use ``p = p_ctx``, and mantissa bins ``p = 0x8000``. The
+split uses ten probability bits, clamped so that neither part of the range
+can be empty, whatever the table, weights and context history::
+
+    p10   = min(max(p >> 6, 1), 1022)
+    split = (R[15:7] * p10) >> 3
+
+Because ``R >= 0x8000`` after every renormalization, both ``split`` and
+``R - split`` are at least 32.
+
+Arithmetic decoder
+~~~~~~~~~~~~~~~~~~
+
+Each substream has a 16-bit range ``R`` and a 16-bit offset ``V``. At the
+start of a substream's first word, ``R = 0xFFFF`` and ``V`` takes the first
+16 bits of the substream. For each bin::
+
+    if V < split:  b = 0, R = split
+    else:          b = 1, V = V - split, R = R - split
+    n = leading zeros of R (16 bits, 0 to 10)
+    R = R << n
+    V = (V << n) | next n bits of the substream
+
+Substream bits are taken from each 64-bit chunk most significant bit
+first. A substream that decodes ``N`` shift bits in total consumes exactly
+``N + 16`` bits. The encoder writes ``ceil((N + 16) / 64)`` chunks and pads
+the last one with zeros. When a job ends, the rest of each substream's last
+chunk is discarded. A substream that decodes no word has no chunks.
+
+Word assignment and output order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A job decodes map words 0 to ``LEN - 1`` of its lane (``LEN`` from 1 to
+256). Substream ``s`` decodes in ring slot ``s``, so its ``k``-th bin of the
+job is at ring time ``3*k + s``. Words 0, 1 and 2 go to substreams 0, 1
+and 2. After that, each further word, in address order, goes to the
+substream that is next to finish its current word, which is the one whose
+last bin has the earliest ring time. A substream decodes its word's eight
+latents in order, and its first bin of a new word follows the last bin of
+the old one in its next slot.
+
+Words leave the lane in the order in which their last bins were decoded.
+Stalls stop the whole ring, so this order depends only on the bin counts,
+and the encoder, which knows the bin counts from the binarization, builds
+the three substreams with the same rule. The last word to leave carries
+``lat_last``.
+
+Pipeline
+--------
+
+Lane
+~~~~
+
+The decoder loop is a three-stage ring. Each stage holds a different
+substream in every cycle, so a substream closes its loop in three cycles
+and the lane decodes one bin per cycle.
+
+1. Context state from the context store (read launched at the end of
+   stage 3 of the same substream's previous bin, with a one-entry bypass
+   when that bin updated the same context word), blend, the deferred offset
+   shift and refill, and the previous bin's context write from a register.
+2. Range split (multiply of ``R[15:7]`` by ``p10``) and the next bin's
+   context address for both bin values.
+3. Compare, bin decision, new range and shift amount, the two-rate update
+   into a register, the binarizer's next state and the 2:1 choice of the
+   next context address.
+
+The ring stalls as a whole when the substream in stage 1 lacks the bits
+for its refill, when its word queue is empty, or when its output word
+cannot be stored. A single substream never stalls alone.
+
+The parameter fetch reads whole map words (both banks, one address) in
+address order into a queue two words deep. The table lookup reads one table
+word per latent, in the latent's substream slot, so one single-port read
+per cycle serves all three substreams.
+
+Latent address to blended probability takes at most six cycles, counted
+with the fetch queue empty: address register (cycle 0), map read (1), bank
+output registers beside the macros (2), latent select and table address
+(3), table read registered (4), blend registered in loop stage 1 (5 or 6,
+as the ring slot falls). A map read is issued only in a cycle that lets its
+table read meet the substream's slot, and writes never delay it. An
+assertion in the lane checks the bound in every simulation.
+
+Dispatcher, map write path and packer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher registers the west inputs, checks the tags, counts credits
+for the ``3*LANES`` substream FIFOs (four chunks each) and sends chunks
+east over a bus with one register per logic strip. The map write path
+carries writes east the same way, with per-lane credits that cover every
+register on the way, so an accepted write is never dropped. At the lane the
+fetch has the map port first and a colliding write waits in a one-word
+buffer. The packer merges finished words on a 128-bit bus running west to
+east with one merge stage per strip, round-robin among the lanes, and
+drives the ``lat_`` outputs through a skid buffer at the east edge.
+
+Memories
+--------
+
+=====  ======================  ===========  ==============================  ====================
+count  macro                   shape        use                             wrapper
+=====  ======================  ===========  ==============================  ====================
+2/lane ``fakeram_256x64``      256 x 64     parameter map, banks 0 and 1    ``edec_map_ram``
+1/lane ``fakeram7_128x64``     128 x 64     Gaussian-CDF table              ``edec_cdf_ram``
+1/lane ``fakeregfile_64x64``   64 x 64 2P   context store, bit write mask   ``edec_ctx_ram``
+=====  ======================  ===========  ==============================  ====================
+
+The withdrawn 256x128 shape is not used. Bank 0 holds latents 0 to 3 of
+each map word (``pm_data[63:0]``), bank 1 latents 4 to 7. A table word
+holds the zero, sign, gt1 and gt2 probabilities in bits 15:0, 31:16,
+47:32 and 63:48.
+
+The project writes its own simulation model of each macro under the
+macro's name (``rtl/models/``). A write replaces the addressed word (the
+context store under its bit mask). A single-port read returns the word as
+it was before a write in the same cycle. A context-store read of the word
+written in the same cycle returns the old word. Read data is held until the
+next read.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (900 MHz) runs the core and ``rp_clk`` (200 MHz) the register
+port. They are asynchronous, and only the register port's toggle handshake
+crosses between them.
+
+Each reset input is synchronized in its own domain for both assertion and
+release (two flip-flops), and every flip-flop of the domain is reset
+synchronously from that registered reset. The same registered reset forces
+``bs_ready``, ``pm_ready`` and ``lat_valid`` low and holds every clock gate
+open, in the same cycle, so no port takes a transfer while the logic
+behind it is in reset and a gated flop sees its reset from any start
+state. Each reset also reaches the other domain through a synchronizer.
+The reset behaviour at the ports and the minimum reset lengths are in
+:doc:`interface`.
+
+In test mode (``test_mode`` = 1) the reset synchronizers are bypassed, so
+the reset pins act at once, and the SRAM enables are held off. Clock gates
+open on ``scan_en``. Full scan uses 20 chains, each in one clock domain.
+The chains invert, because the scan flip-flop has only an inverted output.
