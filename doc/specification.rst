@@ -38,8 +38,12 @@ high byte.
 
 The coded value is ``q = latent - mean_int``. Decoding gives
 ``latent = mean_int + q``, saturated to the signed 16-bit range. The
-encoder codes only ``|q| <= 32769``; it saturates larger ones, so a latent
-more than 32769 from ``mean_int`` is returned as the nearest codable value.
+encoder codes only ``|q| <= 32769`` and limits larger ones to that, so a
+latent more than 32769 from ``mean_int`` comes back as ``mean_int`` plus or
+minus 32769 (latent -32768 with mean 31.75 returns -32738). Because the
+decoded value always lies between ``mean_int`` and the encoded latent, the
+output saturation acts only on a stream whose ``q`` was coded directly,
+such as ``q = 32769`` with mean 31.75, which returns 32767.
 
 Binarization
 ~~~~~~~~~~~~
@@ -62,6 +66,12 @@ For ``|q| >= 3`` let ``a = |q| - 3`` and the exponent class
 unary: ``k`` exponent bins of value 1, then one of value 0, except that
 class 14 has no closing 0. The ``k`` mantissa bits of ``a + 1 - 2**k``
 follow, most significant first. A latent takes 1 to 32 bins.
+
+The table fields are conditional on the bins before them: the gt1 field is
+the probability that ``|q| == 1`` given ``q != 0``, and the gt2 field that
+``|q| == 2`` given ``|q| >= 2``, for either sign. The model's default table
+takes each field from a Gaussian of the latent around the mean, with
+``sigma = 0.11 * exp(0.17 * scale5)``.
 
 Contexts
 ~~~~~~~~
@@ -133,7 +143,9 @@ A job decodes map words 0 to ``LEN - 1`` of its lane (``LEN`` from 1 to
 job is at ring time ``3*k + s``. Words 0, 1 and 2 go to substreams 0, 1
 and 2. After that, each further word, in address order, goes to the
 substream that is next to finish its current word, which is the one whose
-last bin has the earliest ring time. A substream decodes its word's eight
+last bin has the earliest ring time. Ring times never tie, so in terms of
+bin counts the word goes to the substream with the fewest bins so far, the
+lower substream on equal counts. A substream decodes its word's eight
 latents in order, and its first bin of a new word follows the last bin of
 the old one in its next slot.
 
