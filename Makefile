@@ -1,0 +1,84 @@
+THREADS ?= 8
+export THREADS
+
+BUILD = build/edec
+KIT = build/kit
+OPENROAD = openroad -no_splash -no_init -exit -threads $(THREADS)
+
+RTL = $(sort $(wildcard rtl/*.sv))
+SDC = constraints/edec_func.sdc constraints/edec_shift.sdc
+KIT_STAMP = $(KIT)/manifest.txt
+ORFS_INPUTS = flow/common.tcl $(SDC) $(KIT_STAMP)
+
+.PHONY: kit synth floorplan place cts route final gds views test signoff early
+
+# STAGE RUNNER
+# A stage runs only when the hash of its inputs and command differs from the
+# one kept at its last success, or an output is missing. File dates play no
+# part, so a fresh checkout of the same sources redoes nothing.
+# Arguments: name, inputs, outputs, command.
+define stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@hash=$$( { sha256sum $(sort $(2)); echo '$(4)'; } | sha256sum | cut -d' ' -f1 ); \
+	stamp=$(BUILD)/$(1).stamp; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] && ls $(3) > /dev/null 2>&1; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ( $(4) ) > $(BUILD)/logs/$(1).log 2>&1; then \
+	    echo $$hash > $$stamp; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    tail -n 30 $(BUILD)/logs/$(1).log; \
+	    echo "$(1): FAILED, see $(BUILD)/logs/$(1).log"; \
+	    exit 1; \
+	  fi; \
+	fi
+endef
+
+# KIT
+# The kit view is rebuilt if its script changed or a copied file differs
+# from the manifest.
+kit:
+	@mkdir -p $(BUILD)
+	@if [ -f $(KIT_STAMP) ] && ! sha256sum --quiet --check $(KIT_STAMP) > /dev/null 2>&1; then \
+	  echo "kit: files differ from the manifest"; rm -f $(BUILD)/0_kit.stamp; fi
+	$(call stage,0_kit,flow/setup_kit.py,$(KIT)/kit.tcl $(KIT)/kit.mk $(KIT_STAMP),python3 flow/setup_kit.py $(KIT) && echo FLOW_HOME=$(FLOW_HOME))
+
+# SYNTHESIS
+# ABC writes its temporary files under TMPDIR.
+ABC_SCRIPT ?= delay
+
+synth: kit
+	$(call stage,1_synth,$(RTL) flow/1_synth.tcl $(KIT_STAMP),$(BUILD)/1_synth.v $(BUILD)/reports/synth_area.txt,TMPDIR=/tmp ABC_SCRIPT=$(ABC_SCRIPT) RTL_FILES="$(RTL)" yosys -c flow/1_synth.tcl)
+	$(call stage,1_synth_timing,$(BUILD)/1_synth.v flow/1_synth_timing.tcl $(ORFS_INPUTS),$(BUILD)/reports/synth_timing_func.txt $(BUILD)/reports/synth_timing_shift.txt,MODE=func $(OPENROAD) flow/1_synth_timing.tcl && MODE=shift $(OPENROAD) flow/1_synth_timing.tcl)
+	@grep -h -E "^worst slack|^tns" $(BUILD)/reports/synth_timing_func.txt
+	@grep -h -E "Chip area for module|cells$$" $(BUILD)/reports/synth_stat.txt | tail -n 2
+
+# FLOORPLAN AND PLACEMENT
+floorplan: synth
+	$(call stage,2_floorplan,$(BUILD)/1_synth.v $(BUILD)/reports/synth_area.txt $(wildcard flow/2_*.tcl) $(ORFS_INPUTS),$(BUILD)/2_floorplan.odb,$(OPENROAD) flow/2_floorplan.tcl)
+
+place: floorplan
+	$(call stage,3_place,$(BUILD)/2_floorplan.odb $(wildcard flow/3_*.tcl flow/scan_stitch.*) $(ORFS_INPUTS),$(BUILD)/3_place.odb,$(OPENROAD) flow/3_place.tcl)
+
+# LATER STAGES
+cts route final gds views:
+	@echo "$@: not built yet"
+	@exit 1
+
+# CHECKS
+test:
+	@echo "test: not defined yet"
+	@exit 1
+
+signoff:
+	signoff run signoff/edec.toml -j $(THREADS)
+
+# Constraints and taps on the latest database (or the netlist)
+EARLY_INPUT ?= $(firstword $(wildcard $(BUILD)/3_place.odb $(BUILD)/2_floorplan.odb) $(BUILD)/1_synth.v)
+
+early:
+	signoff run signoff/edec.toml --early $(EARLY_INPUT) -j $(THREADS)
