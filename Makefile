@@ -10,7 +10,7 @@ SDC = constraints/edec_func.sdc constraints/edec_shift.sdc
 KIT_STAMP = $(KIT)/manifest.txt
 ORFS_INPUTS = flow/common.tcl $(SDC) $(KIT_STAMP)
 
-.PHONY: kit synth floorplan place cts route final gds views test signoff early
+.PHONY: kit synth floorplan gpl place cts route final gds views test signoff early
 
 # STAGE RUNNER
 # A stage runs only when the hash of its inputs and command differs from the
@@ -61,8 +61,15 @@ synth: kit
 floorplan: synth
 	$(call stage,2_floorplan,$(BUILD)/1_synth.v $(BUILD)/reports/synth_area.txt $(wildcard flow/2_*.tcl) $(ORFS_INPUTS),$(BUILD)/2_floorplan.odb,$(OPENROAD) flow/2_floorplan.tcl)
 
-place: floorplan
-	$(call stage,3_place,$(BUILD)/2_floorplan.odb $(wildcard flow/3_*.tcl flow/scan_stitch.*) $(ORFS_INPUTS),$(BUILD)/3_place.odb,$(OPENROAD) flow/3_place.tcl)
+# Global placement ends with the scan chains stitched. Its log must show no
+# constraint that matched nothing.
+UNMATCHED = grep -n -E "STA-[0-9]+.* not found" $(BUILD)/logs/3_1_gpl.log
+
+gpl: floorplan
+	$(call stage,3_1_gpl,$(BUILD)/2_floorplan.odb flow/3_1_gpl.tcl flow/scan_stitch.tcl $(ORFS_INPUTS),$(BUILD)/3_1_gpl.odb $(BUILD)/reports/scan_chains.txt,$(OPENROAD) flow/3_1_gpl.tcl && ! $(UNMATCHED))
+
+place: gpl
+	$(call stage,3_2_place,$(BUILD)/3_1_gpl.odb flow/3_2_place.tcl flow/layout_png.py $(ORFS_INPUTS),$(BUILD)/3_place.odb,$(OPENROAD) flow/3_2_place.tcl)
 
 # LATER STAGES
 cts route final gds views:
@@ -70,9 +77,9 @@ cts route final gds views:
 	@exit 1
 
 # CHECKS
-test:
-	@echo "test: not defined yet"
-	@exit 1
+include flow/checks.mk
+
+test: ci
 
 signoff:
 	signoff run signoff/edec.toml -j $(THREADS)

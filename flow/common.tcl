@@ -52,3 +52,16 @@ set sdc_file constraints/edec_func.sdc
 proc read_sdc_mode {mode} {
   read_sdc constraints/edec_$mode.sdc
 }
+
+# Placement stops on any endpoint that no constraint reaches, and the stage's
+# log is searched for constraints that matched nothing (STA warnings).
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set found [string trim [sta::redirect_string_end]]
+  if {$found ne ""} {
+    puts $found
+    utl::error FLW 50 "The constraints leave endpoints unconstrained or clocks unset."
+  }
+  utl::info FLW 51 "check_setup is clean."
+}

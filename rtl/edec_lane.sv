@@ -1,0 +1,362 @@
+// One decoder lane: fetch, table lookup, bit buffers, decoder ring and word assembly.
+module edec_lane #(
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  // chunks
+  input  logic         chunk_valid,
+  input  logic [1:0]   chunk_sub,
+  input  logic [63:0]  chunk_data,
+  output logic [2:0]   chunk_pop,
+  // map writes
+  input  logic         mw_valid,
+  input  logic [7:0]   mw_addr,
+  input  logic [127:0] mw_data,
+  output logic         mw_done,
+  // table writes
+  input  logic         tw_valid,
+  input  logic [6:0]   tw_addr,
+  input  logic [63:0]  tw_data,
+  output logic         tw_done,
+  // control
+  input  logic         start,
+  input  logic         flush,
+  input  logic [8:0]   len,
+  input  logic [31:0]  weight,
+  input  logic [7:0]   rates,
+  output logic         busy,
+  output logic [31:0]  bin_count,
+  // finished words
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [127:0] out_data,
+  output logic [7:0]   out_addr,
+  output logic         out_last
+);
+
+  // JOB CONTROL
+  logic        job_start;
+  logic        job_end;
+  logic        job_clear;
+  logic [8:0]  job_len;
+  logic [31:0] job_weight;
+  logic [7:0]  job_rates;
+  logic [8:0]  claimed;
+  logic        words_remaining;
+  logic        words_idle;
+  logic        ring_pending;
+  logic        claim;
+  logic        bin_done;
+  logic        other_stall;
+
+  assign job_start       = start & ~busy & ~flush;
+  assign job_clear       = flush;
+  assign words_remaining = claimed < job_len;
+  assign job_end         = busy & ~words_remaining & words_idle & ~ring_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      busy <= 1'b0;
+    end else if (job_start) begin
+      busy <= 1'b1;
+    end else if (job_end) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      job_len    <= len;
+      job_weight <= weight;
+      job_rates  <= rates;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | job_start) begin
+      claimed <= 9'd0;
+    end else if (claim) begin
+      claimed <= claimed + 9'd1;
+    end
+  end
+
+  // The count follows the ring by one cycle, which keeps the stall logic out of the counter
+  logic bin_counted;
+
+  always_ff @(posedge clk) begin
+    if (rst | job_start) begin
+      bin_counted <= 1'b0;
+    end else begin
+      bin_counted <= bin_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | job_start) begin
+      bin_count <= 32'd0;
+    end else if (bin_counted) begin
+      bin_count <= bin_count + 32'd1;
+    end
+  end
+
+  // PARAMETER FETCH
+  logic         head_valid;
+  logic         head_ready;
+  logic [127:0] head_word;
+  logic [7:0]   head_address;
+  logic [63:0]  head_table;
+  logic [2:0]   head_group;
+  logic         coming_valid;
+  logic [2:0]   coming_group;
+  logic         second_valid;
+  logic [2:0]   second_group;
+  logic         first_request;
+  logic [6:0]   first_table_address;
+  logic [7:0]   first_word_address;
+  logic         first_grant;
+  logic [63:0]  table_data;
+  logic         table_slot;
+  logic [1:0]   table_substream;
+  logic         table_first;
+  logic [7:0]   table_word_address;
+  logic         fetch_issue;
+  logic [7:0]   fetch_issue_address;
+
+  edec_lane_fetch u_fetch (
+    .clk                   (clk),
+    .rst                   (rst),
+    .scan_en               (scan_en),
+    .test_mode             (test_mode),
+    .job_start             (job_start),
+    .job_clear             (job_clear),
+    .busy                  (busy),
+    .len                   (job_len),
+    .mw_valid              (mw_valid),
+    .mw_addr               (mw_addr),
+    .mw_data               (mw_data),
+    .mw_done               (mw_done),
+    .claim                 (claim),
+    .head_valid            (head_valid),
+    .head_ready            (head_ready),
+    .head_word             (head_word),
+    .head_address          (head_address),
+    .head_table            (head_table),
+    .head_group            (head_group),
+    .coming_valid          (coming_valid),
+    .coming_group          (coming_group),
+    .second_valid          (second_valid),
+    .second_group          (second_group),
+    .first_request         (first_request),
+    .first_table_address   (first_table_address),
+    .first_word_address    (first_word_address),
+    .first_grant           (first_grant),
+    .table_arrival         (table_first),
+    .table_arrival_address (table_word_address),
+    .table_arrival_data    (table_data),
+    .fetch_issue           (fetch_issue),
+    .fetch_issue_address   (fetch_issue_address)
+  );
+
+  // TABLE LOOKUP
+  logic       slot_request;
+  logic [6:0] slot_address;
+  logic [1:0] stage1_substream;
+
+  edec_lane_lookup u_lookup (
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .job_clear           (job_clear),
+    .slot_request        (slot_request),
+    .slot_address        (slot_address),
+    .slot_substream      (stage1_substream),
+    .first_request       (first_request),
+    .first_table_address (first_table_address),
+    .first_word_address  (first_word_address),
+    .first_grant         (first_grant),
+    .tw_valid            (tw_valid),
+    .tw_addr             (tw_addr),
+    .tw_data             (tw_data),
+    .tw_done             (tw_done),
+    .table_data          (table_data),
+    .table_slot          (table_slot),
+    .table_substream     (table_substream),
+    .table_first         (table_first),
+    .table_word_address  (table_word_address)
+  );
+
+  // BIT BUFFERS
+  logic        consume;
+  logic [4:0]  stage1_shift;
+  logic        bits_ready;
+  logic [15:0] window;
+
+  edec_lane_bits u_bits (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .job_clear   (job_clear),
+    .job_end     (job_end),
+    .chunk_valid (chunk_valid),
+    .chunk_sub   (chunk_sub),
+    .chunk_data  (chunk_data),
+    .chunk_pop   (chunk_pop),
+    .substream   (stage1_substream),
+    .shift       (stage1_shift),
+    .consume     (consume),
+    .bits_ready  (bits_ready),
+    .window      (window)
+  );
+
+  // SUBSTREAM PARAMETERS
+  logic        advance;
+  logic        claiming;
+  logic        stage1_new_latent;
+  logic [2:0]  stage1_latent;
+  logic [2:0]  stage1_kind;
+  logic [15:0] table_probability;
+  logic [2:0]  latent_group;
+  logic [5:0]  latent_mean;
+  logic [2:0]  next_group;
+  logic [6:0]  next_table_address;
+
+  edec_lane_params u_params (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .job_clear          (job_clear),
+    .substream          (stage1_substream),
+    .claiming           (claiming),
+    .new_latent         (stage1_new_latent),
+    .latent             (stage1_latent),
+    .kind               (stage1_kind),
+    .advance            (advance),
+    .head_word          (head_word),
+    .head_table         (head_table),
+    .table_data         (table_data),
+    .table_slot         (table_slot),
+    .table_substream    (table_substream),
+    .table_probability  (table_probability),
+    .latent_group       (latent_group),
+    .latent_mean        (latent_mean),
+    .next_group         (next_group),
+    .next_table_address (next_table_address)
+  );
+
+  // DECODER RING
+  logic        output_credit;
+  logic        latent_valid;
+  logic [1:0]  latent_substream;
+  logic        latent_negative;
+  logic [15:0] latent_magnitude;
+  logic [5:0]  latent_mean_out;
+  logic        latent_word_end;
+
+  edec_lane_ring u_ring (
+    .clk                (clk),
+    .rst                (rst),
+    .test_mode          (test_mode),
+    .job_start          (job_start),
+    .job_clear          (job_clear),
+    .busy               (busy),
+    .weight             (job_weight),
+    .start_weight       (weight[7:0]),
+    .rates              (job_rates),
+    .words_remaining    (words_remaining),
+    .head_valid         (head_valid),
+    .head_ready         (head_ready),
+    .head_group         (head_group),
+    .coming_valid       (coming_valid),
+    .coming_group       (coming_group),
+    .second_valid       (second_valid),
+    .second_group       (second_group),
+    .output_credit      (output_credit),
+    .claim              (claim),
+    .bits_ready         (bits_ready),
+    .window             (window),
+    .consume            (consume),
+    .table_probability  (table_probability),
+    .latent_group       (latent_group),
+    .latent_mean        (latent_mean),
+    .next_group         (next_group),
+    .next_table_address (next_table_address),
+    .advance            (advance),
+    .stage1_substream   (stage1_substream),
+    .claiming           (claiming),
+    .stage1_new_latent  (stage1_new_latent),
+    .stage1_latent      (stage1_latent),
+    .stage1_kind        (stage1_kind),
+    .stage1_shift       (stage1_shift),
+    .slot_request       (slot_request),
+    .slot_address       (slot_address),
+    .latent_valid       (latent_valid),
+    .latent_substream   (latent_substream),
+    .latent_negative    (latent_negative),
+    .latent_magnitude   (latent_magnitude),
+    .latent_mean_out    (latent_mean_out),
+    .latent_word_end    (latent_word_end),
+    .bin_done           (bin_done),
+    .other_stall        (other_stall),
+    .ring_pending       (ring_pending)
+  );
+
+  // WORD ASSEMBLY
+  edec_lane_words u_words (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .job_start        (job_start),
+    .job_clear        (job_clear),
+    .len              (job_len),
+    .claim            (claim),
+    .claim_substream  (stage1_substream),
+    .claim_address    (head_address),
+    .output_credit    (output_credit),
+    .words_idle       (words_idle),
+    .latent_valid     (latent_valid),
+    .latent_substream (latent_substream),
+    .latent_negative  (latent_negative),
+    .latent_magnitude (latent_magnitude),
+    .latent_mean      (latent_mean_out),
+    .latent_word_end  (latent_word_end),
+    .out_valid        (out_valid),
+    .out_ready        (out_ready),
+    .out_data         (out_data),
+    .out_addr         (out_addr),
+    .out_last         (out_last)
+  );
+
+`ifndef SYNTHESIS
+  // LATENCY CHECK
+  // A word fetched while the ring waits for one must reach the blend register
+  // (its claim in stage 1) at most six cycles after its address register.
+  // Cycles in which the ring stalls for chunk bits or output room are not
+  // counted, because the bound holds with those stalls absent.
+  logic [31:0] cycle;
+  logic [31:0] issue_cycle [256];
+  logic        issue_checked [256];
+  logic        waiting;
+
+  assign waiting = busy & claiming & ~head_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle <= 32'd0;
+    end else if (~(busy & other_stall)) begin
+      cycle <= cycle + 32'd1;
+    end
+    if (fetch_issue) begin
+      issue_cycle[fetch_issue_address]   <= cycle + 32'd1;
+      issue_checked[fetch_issue_address] <= waiting;
+    end
+    if (claim & issue_checked[head_address]) begin
+      assert (cycle <= issue_cycle[head_address] + 32'd6);
+    end
+  end
+`endif
+
+endmodule
