@@ -3,7 +3,7 @@ EDEC interface
 
 This document gives what is seen at EDEC's ports and registers, fully
 enough to verify the block from it. The coding algorithm is in
-:doc:`specification`. ``LANES`` is 6; every field below that has a bit per
+:doc:`specification`. ``LANES`` is 4; every field below that has a bit per
 lane is eight bits wide, and the bits of lanes that do not exist read 0 and
 ignore writes.
 
@@ -126,7 +126,7 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
 =======  =============  ====  ===========  ===================================================
 address  name           type  reset        fields
 =======  =============  ====  ===========  ===================================================
-0x000    ``ID``         RO    0xEDEC0601   [31:16] 0xEDEC, [15:8] ``LANES``, [7:0] version 1
+0x000    ``ID``         RO    0xEDEC0401   [31:16] 0xEDEC, [15:8] ``LANES``, [7:0] version 1
 0x001    ``CTRL``       WO    --           [7:0] start lane, [15:8] flush lane (write 1)
 0x002    ``STATUS``     RO    0            [7:0] busy, [15:8] flushing
 0x003    ``ERROR``      W1C   0            [23:0] chunk overflow, bit ``3*lane+sub``; [31] bad tag

@@ -5,11 +5,12 @@ EDEC is the latent arithmetic decoder of the learned-image codec. The
 hyperprior network writes a mean and a scale index for every latent into
 per-lane parameter maps, the bitstream arrives as 64-bit substream chunks,
 and EDEC returns signed 16-bit latents, eight to a 128-bit word. The block
-has ``LANES`` lanes (6 in this implementation, 4 to 8 allowed), each with
-three interleaved substreams, and each lane decodes one bin per core cycle.
+has ``LANES`` lanes, each with three interleaved substreams, and each lane
+decodes one bin per core cycle. The specification allows 4 to 8 lanes; the
+trial synthesis set ``LANES`` to 4 (see Size and lane count below).
 
-The block is one flat level, ``edec``, in ASAP7 at 900 MHz, with 24 SRAM
-macros. Ports, registers and the rules that hold at them are in
+The block is one flat level, ``edec``, in ASAP7 at 900 MHz, with four
+SRAM macros a lane (16 in all). Ports, registers and the rules that hold at them are in
 :doc:`interface`. This document gives the coding algorithm that the
 reference model, the encoder and the RTL share, the pipeline, the memories,
 the clocks and resets, and the floorplan.
@@ -249,3 +250,65 @@ In test mode (``test_mode`` = 1) the reset synchronizers are bypassed, so
 the reset pins act at once, and the SRAM enables are held off. Clock gates
 open on ``scan_en``. Full scan uses 20 chains, each in one clock domain.
 The chains invert, because the scan flip-flop has only an inverted output.
+
+Size and lane count
+-------------------
+
+The first synthesis, at six lanes, gave 139,475 cells, 30,890 flip-flops
+and 19,115 um2 of standard cells, against a planned 48,000 placed
+instances. The named storage of a lane (chunk FIFOs, word queue, bank
+registers, output words, ring and parameter registers) comes to about
+5,000 flip-flops, far above the plan's estimate, and the sign-off allows at
+most 1.5 times its planned 96,000 cells in the synthesized netlist. We
+therefore set ``LANES`` to 4, the nearest setting to 48,000: it
+synthesizes to 106,110 cells, 20,074 flip-flops and 13,741 um2 (record
+``runs/trial_synthesis.rst``). No setting meets the plan, so the planned
+size is corrected to the four-lane figure, and the placed instance count is
+listed as open against the 96,000 ceiling.
+
+Floorplan
+---------
+
+The core is a 1.3:1 rectangle sized for 53% utilization, counted as
+standard-cell area over the core less the macros and the keep-out:
+
+* cell area 13,741 um2 from synthesis, so 25,926 um2 of free area;
+* macros 7,999 um2 (16 macros) and the keep-out 484 um2;
+* core area 34,409 um2, so a height of 162.7 um, taken down to the
+  2.16 um grid of rows and tracks: core 210.816 x 162.000 um, die
+  215.136 x 166.320 um, utilization 53.5% at the floorplan.
+
+Each lane's macros form a wall flush with the north edge: map bank 0, map
+bank 1, table and context store, 133.6 um tall, which leaves a band of
+28.4 um of rows under every wall. The walls stand back to back in two
+pairs, so three logic strips run north to south::
+
+    west | strip 0: dispatcher, lane 0 | wall 0, wall 1 | strip 1: lanes 1, 2 | wall 2, wall 3 | strip 2: lane 3, packer | east
+
+Even lanes face west (R0) and odd lanes east (MY), so every pin face opens
+into its lane's strip, and the context store stands on the inner half of
+its wall with a notch of rows in front of its pins. Strip widths follow the
+synthesized cell area of the units in each strip (35.9, 66.8 and 41.3 um).
+Every pin face keeps 6 um free of macros and blockages, and the east strip
+is at least 28 um wide, so the 22 x 22 um keep-out at the northeast corner
+(placement blockage and routing blockage on M1 to M7) lies over logic rows
+and clear of wall 3's pins. Because the core is taller than 136 um, no
+macro is turned.
+
+Pins: ``bs_`` and ``pm_`` on the west edge, ``lat_`` on the east edge below
+the keep-out, and the register port, clocks, resets and test pins on the
+south edge. The power grid has M1 and M2 rails, M5 and M6 straps (M5 over
+every macro, joining its M4 supply pins) and a mesh on M8 and M9, whose M9
+straps are the block's supply pins. Signals use M1 to M7 only.
+
+Budgets
+-------
+
+At SS a flip-flop-to-flip-flop stage has 1,111 ps less 33 ps of
+uncertainty, 5% of derate on the data path, and about 75 ps of clock to
+output and setup, which leaves about 950 ps of logic and wire. Ring stage 1
+begins with the context store's clock to output (218 ps in its typical
+view, 240 ps with the 10% derate), and a path that ends on a macro pin has
+about 780 ps, because the macros need 50 ps of setup and their inputs get
+hold buffers. Stage 3 therefore ends on flip-flops, and on the context
+store's read address only through the 2:1 choice.

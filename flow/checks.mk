@@ -1,0 +1,95 @@
+# PROJECT CHECKS
+THREADS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python3
+OPENROAD_PYTHON = openroad -no_splash -no_init -python -exit
+# A failing item passes here only while it is listed in signoff/pending.
+LISTED = python3 scripts/run_check.py
+
+CHECKS_DIR = build/checks
+FAULTS_DIR = $(CHECKS_DIR)/faults
+CHECK_FLOORPLAN_DB ?= build/edec/2_floorplan.odb
+CHECK_GPL_DB ?= build/edec/3_1_gpl.odb
+CHECK_PLACE_DB ?= build/edec/3_place.odb
+CHECK_SCAN_DB ?= $(CHECK_GPL_DB)
+CHECK_SCAN_LIST ?= build/edec/reports/scan_chains.txt
+CHECK_FLOORPLAN_REPORT ?= build/edec/reports/floorplan.txt
+CHECK_SYNTH_NETLIST ?= build/edec/1_synth.v
+CHECK_FINAL_NETLIST ?= build/edec/6_final.v
+CHECK_FINAL_GDS ?= build/edec/6_final.gds
+CHECK_KIT ?= build/kit
+
+.PHONY: checks check-floorplan check-gpl check-placed check-scan check-withdrawn check-withdrawn-final \
+        check-vt check-vt-final check-faults ci
+
+checks: check-floorplan check-gpl check-scan check-withdrawn check-vt
+
+check-floorplan:
+	$(LISTED) floorplan -- $(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_DB) --stage floorplan --report $(CHECK_FLOORPLAN_REPORT)
+
+check-gpl:
+	$(LISTED) floorplan -- $(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_GPL_DB) --stage global --report $(CHECK_FLOORPLAN_REPORT)
+
+check-placed:
+	$(LISTED) floorplan -- $(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_PLACE_DB) --stage placed --report $(CHECK_FLOORPLAN_REPORT)
+
+check-scan:
+	$(LISTED) scan -- $(OPENROAD_PYTHON) scripts/check_scan.py $(CHECK_SCAN_LIST) $(CHECK_SCAN_DB)
+
+check-withdrawn:
+	$(LISTED) withdrawn -- $(PYTHON_EXE) scripts/check_withdrawn.py $(CHECK_SYNTH_NETLIST) $(CHECK_KIT)
+
+check-withdrawn-final:
+	$(LISTED) withdrawn -- $(PYTHON_EXE) scripts/check_withdrawn.py $(CHECK_SYNTH_NETLIST) $(CHECK_FINAL_NETLIST) $(CHECK_FINAL_GDS) $(CHECK_KIT)
+
+check-vt:
+	$(LISTED) vt -- python3 scripts/check_vt.py $(CHECK_SYNTH_NETLIST)
+
+check-vt-final:
+	$(LISTED) vt -- python3 scripts/check_vt.py $(CHECK_FINAL_NETLIST)
+
+# FAULTS
+# Each check runs on a damaged copy of its real input and must fail with its
+# own message, so the clean inputs have to be built first.
+EXPECT_FAILURE = tests/faults/expect_failure.sh
+
+check-faults:
+	rm -rf $(FAULTS_DIR)
+	mkdir -p $(FAULTS_DIR)
+	cp $(CHECK_FLOORPLAN_DB) $(FAULTS_DIR)/east_strip.odb
+	$(OPENROAD_PYTHON) tests/faults/damage_floorplan.py $(FAULTS_DIR)/east_strip.odb east_strip
+	$(EXPECT_FAILURE) $(FAULTS_DIR)/east_strip.log "east strip" \
+	  $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS_DIR)/east_strip.odb --report $(CHECK_FLOORPLAN_REPORT)
+	cp $(CHECK_FLOORPLAN_DB) $(FAULTS_DIR)/macro_r90.odb
+	$(OPENROAD_PYTHON) tests/faults/damage_floorplan.py $(FAULTS_DIR)/macro_r90.odb macro_r90
+	$(EXPECT_FAILURE) $(FAULTS_DIR)/macro_r90.log "macro orientation" \
+	  $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS_DIR)/macro_r90.odb --report $(CHECK_FLOORPLAN_REPORT)
+	cp $(CHECK_SCAN_LIST) $(FAULTS_DIR)/scan_chains.txt
+	python3 tests/faults/damage_scan_list.py $(FAULTS_DIR)/scan_chains.txt
+	$(EXPECT_FAILURE) $(FAULTS_DIR)/scan.log "every scan flop listed" \
+	  $(OPENROAD_PYTHON) scripts/check_scan.py $(FAULTS_DIR)/scan_chains.txt $(CHECK_SCAN_DB)
+	cp $(CHECK_SYNTH_NETLIST) $(FAULTS_DIR)/withdrawn.v
+	python3 tests/faults/damage_netlist.py $(FAULTS_DIR)/withdrawn.v withdrawn
+	$(EXPECT_FAILURE) $(FAULTS_DIR)/withdrawn.log "1 mentions of fakeram_256x128" \
+	  $(PYTHON_EXE) scripts/check_withdrawn.py $(FAULTS_DIR)/withdrawn.v
+	cp $(CHECK_SYNTH_NETLIST) $(FAULTS_DIR)/slvt.v
+	python3 tests/faults/damage_netlist.py $(FAULTS_DIR)/slvt.v slvt
+	$(EXPECT_FAILURE) $(FAULTS_DIR)/slvt.log "slvt share" \
+	  python3 scripts/check_vt.py $(FAULTS_DIR)/slvt.v
+
+# CONTINUOUS INTEGRATION
+# Placement stops after global placement here, so the scan and floorplan
+# checks read the globally placed database.
+ci:
+	@date +"ci: %T lock"
+	signoff lock
+	@date +"ci: %T function"
+	signoff run signoff/edec.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(THREADS)
+	@date +"ci: %T synthesis, floorplan, global placement"
+	$(MAKE) synth floorplan gpl
+	@date +"ci: %T early sign-off"
+	signoff run signoff/edec.toml --early $(CHECK_GPL_DB) -j $(THREADS)
+	@date +"ci: %T project checks"
+	$(MAKE) checks
+	@date +"ci: %T project checks on damaged inputs"
+	$(MAKE) check-faults
+	@date +"ci: %T done"

@@ -1,0 +1,58 @@
+# EDEC
+
+EDEC is the binarized latent arithmetic decoder of a phone application
+processor's learned-image codec. It reads 64-bit substream chunks and a
+per-latent mean and scale from its parameter maps, decodes three
+interleaved substreams per lane at one bin per cycle, and returns signed
+16-bit latents eight to a 128-bit word. It is one flat block, `edec`, in
+ASAP7 at 900 MHz, with four lanes and 16 SRAM macros on the memory release
+that withdrew the 256x128 shape.
+
+![placed layout](runs/layout.png)
+
+The design is **not signed off**. The trial netlist has been placed on its
+floorplan; clock tree, routing and the full sign-off run are still ahead,
+and the items that are open stand in `signoff/pending`.
+
+## Targets and results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock at SS | 1111 ps, setup and hold | see `runs/runs.rst` | placement |
+| register-port clock | 5000 ps | see `runs/runs.rst` | placement |
+| throughput, lowest lane | at least 0.95 bins per cycle | see `runs/runs.rst` | bench |
+| withdrawn 256x128 shape | none in netlist or GDS | none in netlist and kit view | `make check-withdrawn` |
+| latent address to probability | at most 6 cycles | lane assertion in every bench run | bench |
+| SLVT share | at most 28% of cells | 0% (synthesized netlist) | `make check-vt` |
+| outline | 1.3:1, 53% utilization | 210.8 x 162.0 um core, 53.5% | floorplan |
+| placed instances | 48,000 planned | see `runs/runs.rst` | placement |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `model/` | bit-exact Python reference model and encoder |
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro models |
+| `tb/`, `tests/` | top-level testbench, four-state simulation, test cases and their generator |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | kit set-up, Yosys synthesis and OpenROAD stages, one script per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and the open items |
+| `runs/` | run table, run records, layout picture and report excerpts |
+
+## Building and testing
+
+The flow needs the machine's tools: Yosys with `read_slang`, OpenROAD,
+Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command `signoff`,
+which is the project's sign-off and is not part of this repository.
+
+    make test          # what CI runs: functional sign-off checks, flow through global placement, own checks
+    make place         # synthesis, floorplan and placement into build/edec/
+    make signoff       # the whole sign-off run
+
+The test command is `make test`; `.ci/run` installs what it needs and calls
+it. Stages keep a hash of their inputs, so a checkout laid anew with the
+same contents redoes nothing. `THREADS` (default 8) pins every tool's
+thread count.
