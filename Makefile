@@ -63,10 +63,10 @@ floorplan: synth
 
 # Global placement ends with the scan chains stitched. Its log must show no
 # constraint that matched nothing.
-UNMATCHED = grep -n -E "STA-[0-9]+.* not found" $(BUILD)/logs/3_1_gpl.log
+UNMATCHED = test "$$(grep -c -E 'STA-[0-9]+.* not found' $(BUILD)/logs/3_1_gpl.log)" = 0
 
 gpl: floorplan
-	$(call stage,3_1_gpl,$(BUILD)/2_floorplan.odb flow/3_1_gpl.tcl flow/scan_stitch.tcl $(ORFS_INPUTS),$(BUILD)/3_1_gpl.odb $(BUILD)/reports/scan_chains.txt,$(OPENROAD) flow/3_1_gpl.tcl && ! $(UNMATCHED))
+	$(call stage,3_1_gpl,$(BUILD)/2_floorplan.odb flow/3_1_gpl.tcl flow/scan_stitch.tcl $(ORFS_INPUTS),$(BUILD)/3_1_gpl.odb $(BUILD)/reports/scan_chains.txt,$(OPENROAD) flow/3_1_gpl.tcl && $(UNMATCHED))
 
 place: gpl
 	$(call stage,3_2_place,$(BUILD)/3_1_gpl.odb flow/3_2_place.tcl flow/layout_png.py $(ORFS_INPUTS),$(BUILD)/3_place.odb,$(OPENROAD) flow/3_2_place.tcl)

@@ -1,0 +1,44 @@
+Placement at four lanes
+=======================
+
+This run (``make place``, 8 threads) took the four-lane netlist, with the
+lane's ring stage 1 in carry-save form, through floorplan, global
+placement with scan stitching, repair and detailed placement. It is the
+trial netlist's placed result.
+
+From ``build/edec/reports/3_place.txt`` at SS, functional mode, ideal
+clocks, 33 ps uncertainty and 5% derates::
+
+   instances           108104
+   cells               103465 (taps left out)
+   cell_area_um2       15049.9
+   utilization         0.5863 of the core less macros and keep-out
+   g_lane[1].u_lane.u_ring.stage2_blend_sum[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1044.76 1046.44   -1.68 (VIOLATED)
+   g_lane[0].u_lane.u_ring.stage2_blend_sum[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1045.33 1045.13    0.20 (MET)
+
+and from the scan stitch::
+
+   [INFO FLW-0041] Swapped 19882 of 19882 flops for scan flops, 19882 on clocks, 82 capture from another domain or a reset pin.
+   [INFO FLW-0042] Chains on clk: 1041 1042 1042 ... 1042 flops.
+   [INFO FLW-0042] Chains on rp_clk: 86 flops.
+
+The worst path is still ring stage 1: the context store's read data
+through the bypass, the context sum and the blend's partial products into
+the carry-save registers. It misses by 1.7 ps, well inside the 5% (55 ps)
+that the trial netlist may miss by before the tree. Only one endpoint
+fails. Utilization rose from 53.5% at the floorplan to 58.6% with the scan
+flip-flops and repair buffers.
+
+=================  ============  ===========
+figure             six lanes     four lanes
+=================  ============  ===========
+setup WNS at SS    -225 ps       -1.7 ps
+setup TNS at SS    -83,478 ps    -1.7 ps
+instances          150,018       108,104
+longest chain      1,622 flops   1,042 flops
+=================  ============  ===========
+
+Not checked in this run: hold (judged after the tree), congestion (the
+judgement route on the placed cells did not report), the clock tree and
+the shift mode. The instance count stays open against the 96,000 ceiling.
+The layout picture is ``runs/layout.png``.

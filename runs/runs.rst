@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS in mode ``func``
+with ideal clocks until the tree is built; hold is judged after the tree.
+Area is standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis, six lanes
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 19,115
+     - ``trial_synthesis.rst``
+   * - trial synthesis, four lanes
+     - synthesis
+     - +92 (no wires)
+     - 0
+     - -20 (no wires, FF)
+     - none
+     - none
+     - 13,741
+     - ``trial_synthesis.rst``
+   * - placement, six lanes
+     - detailed placement
+     - -225
+     - -83,478
+     - not judged
+     - not run
+     - none
+     - not recorded
+     - ``placement_lanes6.rst``
+   * - placement, four lanes
+     - detailed placement
+     - -1.7
+     - -1.7
+     - not judged
+     - not run
+     - none
+     - 15,050
+     - ``placement_lanes4.rst``
