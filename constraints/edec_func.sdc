@@ -64,8 +64,8 @@ set_output_delay {*}$port_clock -min 0 $rp_outputs
 
 # Scan ports
 # The chains are stitched after placement, one clock domain each, so every
-# scan port takes the clock of the flops it meets. Their data does not move
-# in this mode, and a delay of zero only keeps the ports constrained.
+# scan port takes the clock of the flops it meets. Only the last flop of each
+# chain reaches a port in this mode, and the ports get the bitstream's budget.
 set port_flops {}
 foreach flop [all_registers -clock rp_clk -cells] {
   lappend port_flops [get_full_name $flop]
@@ -75,7 +75,7 @@ foreach port [get_ports {scan_in[*]}] {
   foreach flop [get_fanout -from $port -flat -only_cells -endpoints_only] {
     if {[get_full_name $flop] in $port_flops} { set reference $port_clock }
   }
-  set_input_delay {*}$reference -max 0 $port
+  set_input_delay {*}$reference -max 500 $port
   set_input_delay {*}$reference -min 0 $port
 }
 foreach port [get_ports {scan_out[*]}] {
@@ -83,7 +83,7 @@ foreach port [get_ports {scan_out[*]}] {
   foreach flop [get_fanin -to $port -flat -only_cells -startpoints_only] {
     if {[get_full_name $flop] in $port_flops} { set reference $port_clock }
   }
-  set_output_delay {*}$reference -max 0 $port
+  set_output_delay {*}$reference -max 500 $port
   set_output_delay {*}$reference -min 0 $port
 }
 

@@ -19,9 +19,13 @@ CHECK_FINAL_GDS ?= build/edec/6_final.gds
 CHECK_KIT ?= build/kit
 
 .PHONY: checks check-floorplan check-gpl check-placed check-scan check-withdrawn check-withdrawn-final \
-        check-vt check-vt-final check-faults ci
+        check-vt check-vt-final check-xprop check-faults check-fault-xprop ci
 
-checks: check-floorplan check-gpl check-scan check-withdrawn check-vt
+checks: check-floorplan check-gpl check-scan check-withdrawn check-vt check-xprop
+
+# Four-state simulation: no control output unknown after reset
+check-xprop:
+	bash scripts/xprop.sh
 
 check-floorplan:
 	$(LISTED) floorplan -- $(OPENROAD_PYTHON) scripts/check_floorplan.py $(CHECK_FLOORPLAN_DB) --stage floorplan --report $(CHECK_FLOORPLAN_REPORT)
@@ -76,6 +80,18 @@ check-faults:
 	$(EXPECT_FAILURE) $(FAULTS_DIR)/slvt.log "slvt share" \
 	  python3 scripts/check_vt.py $(FAULTS_DIR)/slvt.v
 
+# The four-state run on a copy whose reset synchronizers never assert must
+# fail, because every control output then stays unknown.
+check-fault-xprop:
+	rm -rf $(FAULTS_DIR)/xprop_rtl
+	mkdir -p $(FAULTS_DIR)
+	cp -r rtl $(FAULTS_DIR)/xprop_rtl
+	sed -i 's/assign rst = test_mode ? ~rst_n_pin : sync;/assign rst = 1'"'"'b0;/' $(FAULTS_DIR)/xprop_rtl/edec_reset_sync.sv
+	grep -q "assign rst = 1'b0;" $(FAULTS_DIR)/xprop_rtl/edec_reset_sync.sv
+	if bash scripts/xprop.sh $(FAULTS_DIR)/xprop_rtl > $(FAULTS_DIR)/xprop.log 2>&1; then \
+	  echo "FAIL  fault not caught: the four-state run passed without a reset"; exit 1; fi
+	grep -m1 "XPROP FAIL" $(FAULTS_DIR)/xprop.log
+
 # CONTINUOUS INTEGRATION
 # Placement stops after global placement here, so the scan and floorplan
 # checks read the globally placed database.
@@ -91,5 +107,5 @@ ci:
 	@date +"ci: %T project checks"
 	$(MAKE) checks
 	@date +"ci: %T project checks on damaged inputs"
-	$(MAKE) check-faults
+	$(MAKE) check-faults check-fault-xprop
 	@date +"ci: %T done"

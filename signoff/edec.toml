@@ -16,6 +16,15 @@ sdc = ["constraints/edec_func.sdc"]
 name = "shift"
 sdc = ["constraints/edec_shift.sdc"]
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The specification budgets scan ports in shift mode only; in mode func the
+# chains' last flops still reach scan_out, so the ports take the bitstream's budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
