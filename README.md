@@ -11,21 +11,24 @@ that withdrew the 256x128 shape.
 ![placed layout](runs/layout.png)
 
 The design is **not signed off**. The trial netlist has been placed on its
-floorplan; clock tree, routing and the full sign-off run are still ahead,
-and the items that are open stand in `signoff/pending`.
+floorplan at SS within 2 ps of the 1111 ps period. Clock tree, routing, the
+GDS and the whole sign-off run are still ahead, and the items that are open
+stand in `signoff/pending`.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 1111 ps, setup and hold | see `runs/runs.rst` | placement |
-| register-port clock | 5000 ps | see `runs/runs.rst` | placement |
-| throughput, lowest lane | at least 0.95 bins per cycle | see `runs/runs.rst` | bench |
-| withdrawn 256x128 shape | none in netlist or GDS | none in netlist and kit view | `make check-withdrawn` |
-| latent address to probability | at most 6 cycles | lane assertion in every bench run | bench |
-| SLVT share | at most 28% of cells | 0% (synthesized netlist) | `make check-vt` |
-| outline | 1.3:1, 53% utilization | 210.8 x 162.0 um core, 53.5% | floorplan |
-| placed instances | 48,000 planned | see `runs/runs.rst` | placement |
+| core clock at SS | 1111 ps, setup | -1.7 ps worst slack after placement, ideal clock, one endpoint | `runs/placement_lanes4.rst` |
+| hold at FF and SS | no negative slack | not judged yet (after the clock tree) | |
+| register-port clock | 5000 ps | +2,051 ps after placement | `runs/placement_lanes4.rst` |
+| throughput, lowest lane | at least 0.95 bins per cycle | not measured by the testbench yet (see `signoff/pending`) | bench |
+| withdrawn 256x128 shape | none in netlist or GDS | none in the synthesized netlist and the kit view; no GDS yet | `make check-withdrawn` |
+| latent address to probability | at most 6 cycles | lane assertion in every simulation | bench |
+| SLVT share | at most 28% of cells | 0% in the synthesized netlist | `make check-vt` |
+| outline | 1.3:1, 53% utilization | core 210.816 x 162.000 um, 53.5% at the floorplan, 58.6% placed | `runs/placement_lanes4.rst` |
+| lanes and macros | 4 to 8 lanes, 4 macros a lane | 4 lanes, 16 macros | `runs/trial_synthesis.rst` |
+| placed instances | 48,000 planned | 108,104 (open, see `signoff/pending`) | `runs/placement_lanes4.rst` |
 
 ## Layout of the repository
 
