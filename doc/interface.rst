@@ -121,7 +121,8 @@ below. The port takes no access while it sees the core in reset.
 Registers
 ~~~~~~~~~
 
-Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
+Addresses are word addresses. Unlisted addresses, and the ``LEN`` and
+``BINS`` addresses of lanes that do not exist, read 0 and ignore writes.
 
 =======  =============  ====  ===========  ===================================================
 address  name           type  reset        fields
@@ -156,7 +157,9 @@ address  name           type  reset        fields
   the address field. The table is write-only. The decoder's table reads
   have the port first; a table write takes the first cycle in which the
   lane reads no table word, and the ``TAB_HI`` access is acknowledged once
-  every addressed lane has written. Table writes to a busy lane are
+  every addressed lane has written. A ``TAB_HI`` write that names a lane
+  that does not exist writes nothing, is acknowledged at once and still
+  increments the address. Table writes to a busy lane are
   allowed, but which latents of that job see the old or new word is not
   defined.
 * ``BINS`` and ``STATUS`` read during decode give a value that was true in
@@ -187,6 +190,7 @@ event                  result
                        completes there, and its acknowledge is discarded. Core
                        traffic and core registers are untouched.
 both                   Both of the above, and the handshake is re-initialised.
+                       An access in progress is dropped and never performed.
                        The two resets must overlap by at least the minimum
                        length.
 =====================  ===============================================================

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+build=build/tb
+mkdir -p "$build"
+
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=(
+    "+test=workload"
+    "+test=backpressure +seed=2"
+    "+test=mapwrite"
+    "+test=regs"
+    "+test=malformed"
+    "+test=rst_core"
+    "+test=rst_rp"
+    "+test=rst_both"
+    "+test=long_short"
+    "+test=corner_cases"
+  )
+fi
+
+# The kit has a Verilog model of the RVT clock gate only; the LVT cell has the same function.
+kit=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+{
+  echo '`timescale 1ns/1ps'
+  awk '/^primitive altos_latch \(/ {p = 1} p {print} p && /^endprimitive/ {exit}' "$kit"
+  awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' "$kit" | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/'
+} > "$build/kit_icg.v"
+grep -q "module ICGx1_ASAP7_75t_L" "$build/kit_icg.v"
+
+# BUILD
+verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+  --top-module edec_tb -Mdir "$build/obj" -o edec_tb \
+  tb/edec_tb.sv rtl/models/*.sv rtl/*.sv "$build/kit_icg.v" > "$build/build.log" 2>&1 || {
+  tail -30 "$build/build.log"
+  echo "bench build failed, see $build/build.log"
+  exit 1
+}
+
+# RUNS
+period=1.111
+failed=0
+total_start=$(date +%s.%N)
+printf '%-28s %-6s %8s  %s\n' run result seconds figures
+for args in "${runs[@]}"; do
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  log="$build/${name//[^A-Za-z0-9_=,.-]/_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 120 "$build/obj/edec_tb" $args +period_ns=$period > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | tail -1 || true)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    result=PASS
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ' || true)
+  printf '%-28s %-6s %8.2f  %s\n' "$name" "$result" "$seconds" "$figures"
+  if [ $result = FAIL ]; then
+    grep "BENCH FAIL" "$log" | head -5 | sed 's/^/    /' || true
+  fi
+done
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+printf 'total run time %.1f s, %d of %d runs failed\n' "$total" "$failed" "${#runs[@]}"
+
+# The full set of runs must stay within its time budget, build excluded.
+limit=${BENCH_TIME_LIMIT:-40}
+if [ "$(echo "$total > $limit" | bc)" -eq 1 ]; then
+  echo "total run time over the $limit s limit"
+  exit 1
+fi
+[ $failed -eq 0 ]
