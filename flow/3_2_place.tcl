@@ -58,8 +58,8 @@ puts $report "instances           [llength [$block getInsts]]"
 puts $report "cells               $cells (taps left out)"
 puts $report "cell_area_um2       [format %.1f $cell_area]"
 puts $report "utilization         [format %.4f [expr {$cell_area / $free_area}]] of the core less macros and keep-out"
-puts $report "setup_wns_ps        [format %.1f [sta::worst_slack_cmd max]] (slow)"
-puts $report "setup_tns_ps        [format %.1f [sta::total_negative_slack_cmd max]]"
+puts $report "setup_wns_ps        [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] (slow)"
+puts $report "setup_tns_ps        [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
 close $report
 foreach group {clk rp_clk} {
     report_checks -path_delay max -path_group $group -scenes slow -group_path_count 20 -format end >> $report_file
@@ -72,4 +72,6 @@ exec [info nameofexecutable] -no_splash -no_init -python -exit [file join [file 
 
 # CONGESTION
 # A global route on the placed cells, for judgement only; it is not saved.
-global_route -allow_congestion -congestion_report_file $build/reports/3_place_congestion.rpt
+# The clock is still ideal, and routing its net alone took most of an hour.
+global_route -allow_congestion -skip_large_fanout_nets 1000 -verbose \
+    -congestion_report_file $build/reports/3_place_congestion.rpt
