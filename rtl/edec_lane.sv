@@ -332,29 +332,55 @@ module edec_lane #(
 
 `ifndef SYNTHESIS
   // LATENCY CHECK
-  // A word fetched while the ring waits for one must reach the blend register
-  // (its claim in stage 1) at most six cycles after its address register.
-  // Cycles in which the ring stalls for chunk bits or output room are not
-  // counted, because the bound holds with those stalls absent.
+  // A word fetched while its claimant already waits, with no word ahead of that
+  // claimant, must reach the blend register at most six cycles after its
+  // address register. Only cycles stalled by chunk bits or output room alone
+  // are left out, so a missing word counts even while chunk bits are missing.
   logic [31:0] cycle;
   logic [31:0] issue_cycle [256];
   logic        issue_checked [256];
-  logic        waiting;
+  logic        fetch_wait;
+  logic        first_needs;
+  logic        second_needs;
+  logic        third_needs;
+  logic [2:0]  words_ahead;
+  logic        claimant_waiting;
 
-  assign waiting = busy & claiming & ~head_ready;
+  assign fetch_wait = busy & claiming & (~head_ready | ~u_ring.stage1_context_ready);
+
+  // Substreams reach stage 1 in the order stage 1, stage 3, stage 2
+  assign first_needs  = claiming & ~claim;
+  assign second_needs = (~u_ring.stage3_live & u_ring.stage3_need_word) | u_ring.word_end;
+  assign third_needs  = ~u_ring.stage2_live & u_ring.stage2_need_word;
+  assign words_ahead  = u_fetch.words_held;
+
+  always_comb begin
+    case (words_ahead)
+      3'd0:    claimant_waiting = first_needs | second_needs | third_needs;
+      3'd1:    claimant_waiting = first_needs & second_needs;
+      3'd2:    claimant_waiting = first_needs & second_needs & third_needs;
+      default: claimant_waiting = 1'b0;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cycle <= 32'd0;
-    end else if (~(busy & other_stall)) begin
+    end else if (~(busy & other_stall & ~fetch_wait)) begin
       cycle <= cycle + 32'd1;
     end
-    if (fetch_issue) begin
+    if (rst) begin
+      for (int address = 0; address < 256; address++) begin
+        issue_checked[address] <= 1'b0;
+      end
+    end else if (fetch_issue) begin
       issue_cycle[fetch_issue_address]   <= cycle + 32'd1;
-      issue_checked[fetch_issue_address] <= waiting;
+      issue_checked[fetch_issue_address] <= busy & claimant_waiting;
     end
     if (claim & issue_checked[head_address]) begin
-      assert (cycle <= issue_cycle[head_address] + 32'd6);
+      assert (cycle <= issue_cycle[head_address] + 32'd6)
+        else $error("lane %0d word %0d claimed %0d cycles after its address register",
+                    LANE, head_address, cycle - issue_cycle[head_address]);
     end
   end
 `endif

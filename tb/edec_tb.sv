@@ -402,7 +402,13 @@ module edec_tb;
     logic [63:0] data;
   } raw_chunk_t;
 
-  logic [63:0] source_chunks [SUBS][$];
+  // Each substream's chunks sit in a fixed store with head and tail counts.
+  // An array of queues filled by push_back is built wrongly by the simulator
+  // (every queue also received the earlier queues' chunks), so none is used.
+  localparam int SOURCE_DEPTH = 4096;
+  logic [63:0] source_store [SUBS][SOURCE_DEPTH];
+  int          source_head [SUBS];
+  int          source_tail [SUBS];
   raw_chunk_t raw_chunks [$];
   bit source_enable [LANES];
   int source_gap_percent = 0;
@@ -420,8 +426,10 @@ module edec_tb;
     for (int sub = 0; sub < 3; sub++) begin
       start = int'(case_chunk_index[3 * lane + sub][63:32]);
       count = int'(case_chunk_index[3 * lane + sub][31:0]);
-      for (int index = 0; index < count; index++)
-        source_chunks[3 * lane + sub].push_back(case_chunks[start + index]);
+      for (int index = 0; index < count; index++) begin
+        source_store[3 * lane + sub][source_tail[3 * lane + sub] % SOURCE_DEPTH] = case_chunks[start + index];
+        source_tail[3 * lane + sub]++;
+      end
     end
   endtask
 
@@ -430,7 +438,7 @@ module edec_tb;
     @(negedge clk);
     source_enable[lane] = 1'b0;
     for (int sub = 0; sub < 3; sub++)
-      source_chunks[3 * lane + sub].delete();
+      source_head[3 * lane + sub] = source_tail[3 * lane + sub];
     while (bs_valid && !source_raw && source_current / 3 == lane)
       @(negedge clk);
   endtask
@@ -439,7 +447,7 @@ module edec_tb;
     int total;
     total = 0;
     for (int sub = 0; sub < 3; sub++)
-      total += source_chunks[3 * lane + sub].size();
+      total += source_tail[3 * lane + sub] - source_head[3 * lane + sub];
     return total;
   endfunction
 
@@ -569,7 +577,7 @@ module edec_tb;
           source_enable[lane] = 1'b0;
         end
         for (int sub = 0; sub < SUBS; sub++)
-          source_chunks[sub].delete();
+          source_head[sub] = source_tail[sub];
         raw_chunks.delete();
         map_writes.delete();
         bs_valid = 1'b0;
@@ -603,7 +611,7 @@ module edec_tb;
       if (source_raw)
         void'(raw_chunks.pop_front());
       else
-        void'(source_chunks[source_current].pop_front());
+        source_head[source_current]++;
       bs_valid = 1'b0;
       chunks_sent++;
     end
@@ -620,11 +628,11 @@ module edec_tb;
         first = source_random_order ? $urandom_range(SUBS - 1) : source_pointer;
         for (int step = 0; step < SUBS; step++) begin
           sub = (first + step) % SUBS;
-          if (source_chunks[sub].size() != 0 && source_enable[sub / 3] && bs_room[sub]) begin
+          if (source_tail[sub] != source_head[sub] && source_enable[sub / 3] && bs_room[sub]) begin
             bs_valid = 1'b1;
             bs_lane = 3'(sub / 3);
             bs_sub = 2'(sub % 3);
-            bs_data = source_chunks[sub][0];
+            bs_data = source_store[sub][source_head[sub] % SOURCE_DEPTH];
             source_raw = 1'b0;
             source_current = sub;
             source_pointer = (sub + 1) % SUBS;
