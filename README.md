@@ -22,7 +22,7 @@ stand in `signoff/pending`.
 | core clock at SS | 1111 ps, setup | -1.7 ps worst slack after placement, ideal clock, one endpoint | `runs/placement_lanes4.rst` |
 | hold at FF and SS | no negative slack | not judged yet (after the clock tree) | |
 | register-port clock | 5000 ps | +2,051 ps after placement | `runs/placement_lanes4.rst` |
-| throughput, lowest lane | at least 0.95 bins per cycle | not measured by the testbench yet (see `signoff/pending`) | bench |
+| throughput, lowest lane | at least 0.95 bins per cycle | 0.9907 (workload, 10,631 cycles) | bench, `test=workload` |
 | withdrawn 256x128 shape | none in netlist or GDS | none in the synthesized netlist and the kit view; no GDS yet | `make check-withdrawn` |
 | latent address to probability | at most 6 cycles | lane assertion in every simulation | bench |
 | SLVT share | at most 28% of cells | 0% in the synthesized netlist | `make check-vt` |
