@@ -236,7 +236,7 @@ def test_order_follows_bin_counts():
         assert order == sorted(range(length), key=lambda address: last_time[address])
 
 
-# ISSUE CASES
+# REVIEW CASES
 def test_zero_bin_returns_mean_integer():
     map_word = edec.pack_map_word([(13, scale) for scale in range(8)])
     decoded = edec.decode_lane([map_word], TABLE, edec.WEIGHT_DEFAULT, edec.RATES_DEFAULT, 1, [[0], [], []])
