@@ -42,3 +42,18 @@ Not checked in this run: hold (judged after the tree), congestion (the
 judgement route on the placed cells did not report), the clock tree and
 the shift mode. The instance count stays open against the 96,000 ceiling.
 The layout picture is ``runs/layout.png``.
+
+A repeat of the same netlist through ``make place`` with the denser grid
+below ended at -9.6 ps worst slack and -46 ps total (the same ring stage 1
+endpoints, and the dispatcher's ``room`` flags at -1.5 ps), with 108,129
+instances at 58.65%. The two runs differ by a few picoseconds of placement
+scatter, both inside the 55 ps allowed before the tree. Its judgement route
+on the placed cells showed no overflow (M2 43%, M3 42%, M5 9%, M7 0.1%).
+
+Static IR drop, estimated with ``analyze_power_grid`` at the slow corner and
+an input activity of 0.2 (about 229 mW), was 9.1% with M5, M6 and M7 straps
+at 5.4, 5.4 and 21.6 um, almost all of it in the M1 and M2 rails under the
+dense ring logic. With M5 every 1.8 um and M7 every 5.4 um (now in
+``flow/2_pdn.tcl``) it fell to 2.39% on VDD and 2.44% on VSS, against the
+specification's 2.5%. These are estimates: sign-off judges the drop after
+routing with the workload's activity, and the margin is thin.

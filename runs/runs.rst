@@ -53,3 +53,12 @@ Area is standard-cell area without taps.
      - none
      - 15,050
      - ``placement_lanes4.rst``
+   * - placement, four lanes, repeat with denser grid
+     - detailed placement
+     - -9.6
+     - -46
+     - not judged
+     - 0 (judgement route)
+     - none
+     - not recorded
+     - ``placement_lanes4.rst``
