@@ -74,3 +74,21 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_bins_per_cycle"
 min = 0.95
+
+# OUTLINE
+# Fixed at RTL freeze: die 215.136 x 166.320 um, core 210.816 x 162.000 um,
+# 1.3:1 and 53% utilization at the floorplan.
+[[goal]]
+figure = "die_area_um2"
+min = 35781.0
+max = 35782.0
+
+[[goal]]
+figure = "die_width_um"
+min = 215.13
+max = 215.14
+
+[[goal]]
+figure = "die_height_um"
+min = 166.31
+max = 166.33
