@@ -94,12 +94,14 @@ gds: final
 	$(call stage,6_gds,$(BUILD)/6_final.def flow/6_gds.py $(KIT_STAMP),$(BUILD)/6_final.gds,$(PYTHON_EXE) flow/6_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds --lef $$(sed -n "s/^KIT_[A-Z_]*LEFS* = //p" $(KIT)/kit.mk) --cells $(CELL_GDS))
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF, SDC and abstract LEF, and one Liberty view a corner.
+# GDS, netlists, SPEF, SDC a mode, abstract LEF, Liberty models and the kit
+# set-up script (sessions and file list in flow/checks_views.mk).
 views: gds
-	$(call stage,7_views,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/7_views.tcl constraints/edec_func.sdc $(KIT_STAMP),$(BUILD)/views/edec.lef $(BUILD)/views/edec_slow.lib $(BUILD)/views/edec_typical.lib $(BUILD)/views/edec_fast.lib,for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/7_views.tcl || exit 1; done)
+	$(call stage,7_views,$(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.spef flow/7_views.tcl flow/setup_kit.py $(SDC) $(VIEW_SDC) $(KIT_STAMP),$(VIEW_FILES),for session in $(VIEW_SESSIONS); do VIEW_SESSION=$$session $(OPENROAD) flow/7_views.tcl || exit 1; done)
 
 # CHECKS
 include flow/checks.mk
+include flow/checks_views.mk
 
 test: ci
 
@@ -110,7 +112,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: gds
 	signoff run signoff/edec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > build/signoff.status
-	$(MAKE) -k checks-final check-faults check-fault-xprop check-fault-scan-shift check-fault-latency
+	$(MAKE) -k checks-final check-faults check-fault-xprop check-fault-scan-shift check-fault-latency check-fault-views
 	test "$$(cat build/signoff.status)" = 0
 
 # Constraints and taps on the latest database (or the netlist)

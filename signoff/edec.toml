@@ -97,3 +97,12 @@ scheme = "reset"
 from = ["u_core_reset.sync", "u_rp_reset.sync"]
 modes = ["func"]
 reason = "each domain's synchronized reset clears the other half of the handshake through a synchronizer in that domain"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/edec/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/edec/views/*.lib"
