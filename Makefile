@@ -12,7 +12,7 @@ SDC = constraints/edec_func.sdc constraints/edec_shift.sdc
 KIT_STAMP = $(KIT)/manifest.txt
 ORFS_INPUTS = flow/common.tcl $(SDC) $(KIT_STAMP)
 
-.PHONY: kit synth floorplan gpl place cts grt route final gds views test signoff early
+.PHONY: kit synth floorplan gpl place cts grt route eco final gds views test signoff early
 
 # STAGE RUNNER
 # A stage runs only when the hash of its inputs and command differs from the
@@ -82,6 +82,12 @@ grt: cts
 
 route: grt
 	$(call stage,5_2_route,$(BUILD)/5_1_grt.odb flow/5_2_route.tcl $(ORFS_INPUTS),$(BUILD)/5_route.odb,$(OPENROAD) flow/5_2_route.tcl)
+
+# Slew, hold and setup are repaired on extracted parasitics, and only the
+# changed nets are routed again. The stage is not yet part of make gds,
+# because its router breaks the kept wires (runs/eco_stage.rst).
+eco: route
+	$(call stage,5_3_eco,$(BUILD)/5_route.odb flow/5_3_eco.tcl $(ORFS_INPUTS),$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco.txt,$(OPENROAD) flow/5_3_eco.tcl)
 
 # FINAL DATABASE AND GDS
 # The macros have LEF abstracts only, so their cells stay empty in the GDS.

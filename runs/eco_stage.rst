@@ -1,0 +1,154 @@
+ECO stage on the routed database
+================================
+
+The ECO stage (``make eco``) runs on the detailed route's database. It is
+not yet part of ``make gds``: the final stage reads the routed database
+until the stage's route works. It loads the routed database, puts
+the timer on extracted parasitics, repairs slew, capacitance, hold and
+setup, places the new cells without moving any other, routes the changed
+nets again, puts the fillers back and runs ``global_connect``. It stops
+with an error if the router leaves markers, broken nets or unrouted nets.
+
+We tried it on a copy of the second route's database (the one behind "ECO
+on the routed database, first try") with ``THREADS=4``. The repair and the
+placement work. The route does not, so no ECO database was written.
+
+Margins
+-------
+
+The margins are those of the first try, since no better set was measured.
+
+=============== ========
+margin          value
+=============== ========
+slew            2%
+capacitance     2%
+hold            4 ps
+setup           2 ps
+=============== ========
+
+The hold repair runs with ``scan_en`` and ``test_mode`` free and keeps the
+setup margin, so that no hold buffer goes on a path within 2 ps of its
+setup limit. Both controls are held at 0 for the setup repair. Every
+resize keeps the cell's footprint (``-match_cell_footprint``).
+
+Repair and placement
+--------------------
+
+The stage extracts the database, writes the SPEF and reads it back for
+the slow and the fast corner. The repair then gave::
+
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0046] Found 57 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 50 hold buffers.
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    [INFO FLW-0081] 52 cells added, 1 resized, 109 nets to route, 57 wires removed.
+
+Every cell that was placed before the repair is locked while the new ones
+are legalised, and the stage stops (FLW-0080) if any of them has moved
+afterwards. The legaliser moved the 52 new cells only (91.9 um in all,
+14.2 um at most). This removes one fault of the first try, whose legaliser
+moved 290 existing cells: a comparison of its database before the route
+with the routed one shows them. A net is routed again when its pins differ
+from before the repair or when it reaches a new or resized cell.
+
+The figures below come from the extracted SPEF of the routed database.
+After the repair the 109 changed nets have no parasitics, as in the
+resizer's own view, so the right-hand column is an estimate until the
+route exists.
+
+========================== ========== ==============
+figure                     before     after repair
+========================== ========== ==============
+setup WNS, SS (ps)         +0.9       +12.3
+setup TNS, SS (ps)         0.0        0.0
+hold WNS, FF (ps)          -11.1      +4.0
+hold TNS, FF (ps)          -19.3      0.0
+hold WNS, scan free (ps)   -11.1      +4.0
+max slew violations        3          0
+max capacitance violations 0          0
+buffers (BUF, HB)          22,310     22,362
+cells without fillers      127,599    127,651
+router markers             n/a        not reached
+========================== ========== ==============
+
+The three slew violators before the repair were ``place12718/A``,
+``_139971_/A2`` and ``_139972_/B``, 0.8 to 1.7 ps over the 320 ps limit.
+
+Route
+-----
+
+The router ran in the same session, after ``global_route
+-end_incremental``. It loaded guides for every net (905,868 guides) and
+recomputed pin access in 16 min 28 s. Its first pass then took 64 min and
+44 GB at four threads, about what a pass over the whole block costs, and
+ended with::
+
+    Completing 100% with 3110253 violations.
+    Error: checkConnectivity break, net _000000_
+    ...
+    Error: checkConnectivity break, net pm_data[101]
+
+16,755 nets were broken. Only 109 nets had been changed, so at least
+16,646 of them kept their wires from the route. The run ended in the
+connectivity check, and no database or marker report was written. The
+first try had the same outcome (3,050,711 markers, 5,031 broken nets)
+with a legaliser that moved cells, so the moved cells were not the cause.
+
+The first try's guess that only the changed nets had guides does not hold
+in this OpenROAD either. The guides that ``-save_guide_updates`` kept in
+the database are loaded on ``read_db`` (``grt::have_routes`` is true and
+the router reads them), and every one of the 122,824 signal nets carries
+a ``ROUTED`` wire. The router is meant to leave nets with wires alone in
+its first three passes and route only the nets without wires, but on
+this database a new session behaves like a full route and damages the
+kept wires. We did not find why.
+
+Three control runs on the unchanged routed database narrow it down:
+
+- ``detailed_route`` alone (fresh pin access) reached 20% of the first
+  pass in 11 min 45 s at 26.9 GB and stopped with DRT-1231 on two scan
+  enable pins of lane 3 (``u_ring.stage2_count[2]`` and
+  ``u_fetch.g_slot[0].stored_word[119]``), nets that no ECO had touched.
+- With ``-no_pin_access`` (the access points kept in the database) it
+  stopped at once on the same two pins, so they have no access point in
+  the stored data either.
+- With the wires of the nets on pins without a stored access point
+  removed (2,496 pins, most of them macro pins) and ``-no_pin_access``,
+  the first pass grew to 9.7 GB in two and a half minutes and stopped on
+  the 14 GB limit that we set for the run (mmap error 12).
+
+A design-rule check of the whole routed database (``drt::check_drc``) ran
+out of memory at 44 GB. Over a 20 um square at (15, 65) um it found 10
+markers, the kind left by the route, so the wires as stored are sound
+there.
+
+Checks of the stage itself
+--------------------------
+
+The report and the final checks were run once with the router replaced
+by a stub, so that the 109 changed nets stayed without wires. The stage
+stopped as it must::
+
+    unrouted_nets       109
+    [ERROR FLW-0082] The router left 0 markers and 109 unrouted nets.
+
+Failed or not checked
+---------------------
+
+- No ``5_3_eco.odb`` exists, so ``make final`` still reads the routed
+  database. At ``THREADS=8`` the stage's router needs at least the 44 GB
+  seen here, so it cannot run beside a main route.
+- The route, the fill, the marker count and every figure after the route
+  are unmeasured. The after-repair column above has no parasitics on the
+  changed nets.
+- Pass 0 was not run again with ``read_guides`` on the global route's
+  guide file in place of the saved guides.
+- Three ways forward were not tried: the repair at the end of the routing
+  stage's own session, where the router still holds its design; holding
+  every untouched net as a special net in a scratch session and splicing
+  the new wires back; and a full route from the kept guides with every
+  wire removed, which needs the memory of a main route.
+- The clock slew miss at TT that the first try noted is not addressed by
+  this repair.
