@@ -68,14 +68,14 @@ floorplan: synth
 UNMATCHED = test "$$(grep -c -E 'STA-[0-9]+.* not found' $(BUILD)/logs/3_1_gpl.log)" = 0
 
 gpl: floorplan
-	$(call stage,3_1_gpl,$(BUILD)/2_floorplan.odb flow/3_1_gpl.tcl flow/scan_stitch.tcl $(ORFS_INPUTS),$(BUILD)/3_1_gpl.odb $(BUILD)/reports/scan_chains.txt,$(OPENROAD) flow/3_1_gpl.tcl && $(UNMATCHED))
+	$(call stage,3_1_gpl,$(BUILD)/2_floorplan.odb flow/3_1_gpl.tcl flow/scan_stitch.tcl flow/clock_groups.tcl $(ORFS_INPUTS),$(BUILD)/3_1_gpl.odb $(BUILD)/reports/scan_chains.txt,$(OPENROAD) flow/3_1_gpl.tcl && $(UNMATCHED))
 
 place: gpl
 	$(call stage,3_2_place,$(BUILD)/3_1_gpl.odb flow/3_2_place.tcl flow/layout_png.py $(ORFS_INPUTS),$(BUILD)/3_place.odb,$(OPENROAD) flow/3_2_place.tcl)
 
 # CLOCK TREE AND ROUTING
 cts: place
-	$(call stage,4_cts,$(BUILD)/3_place.odb flow/4_cts.tcl $(ORFS_INPUTS),$(BUILD)/4_cts.odb,$(OPENROAD) flow/4_cts.tcl)
+	$(call stage,4_cts,$(BUILD)/3_place.odb flow/4_cts.tcl flow/clock_groups.tcl $(ORFS_INPUTS),$(BUILD)/4_cts.odb,$(OPENROAD) flow/4_cts.tcl)
 
 grt: cts
 	$(call stage,5_1_grt,$(BUILD)/4_cts.odb flow/5_1_grt.tcl $(ORFS_INPUTS),$(BUILD)/5_1_grt.odb,$(OPENROAD) flow/5_1_grt.tcl)

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 load_design $build/2_floorplan.odb
 read_sdc_mode func
@@ -31,7 +32,13 @@ global_placement -timing_driven -routability_driven -density 0.70
 # SCAN STITCH
 # Nineteen chains share the clk flops, gated branches included, and one
 # chain takes the register port's rp_clk flops.
-set chains [scan_stitch $domain {clk 19 rp_clk 1} 1100 $crossing $build/reports/scan_chains.txt]
+set groups [dict create]
+foreach clock {clk rp_clk} {
+    dict for {group iterms} [clock_groups $block [[$block findBTerm $clock] getNet]] {
+        dict set groups "$clock $group" $iterms
+    }
+}
+set chains [scan_stitch $domain $groups {clk 19 rp_clk 1} 1100 $crossing $build/reports/scan_chains.txt]
 foreach chain $chains {
     lassign $chain clock order
     lappend lengths($clock) [llength $order]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 load_design $build/3_place.odb
 read_sdc_mode func
@@ -78,11 +79,32 @@ foreach iterm $macro_clock_pins {
 
 detailed_placement
 
+# LATENCY BALANCE
+# The gated subtrees come out of the tree builder up to 120 ps apart, and
+# the ungated leaves spread over 170 ps. Buffers in front of the early clock
+# gates and leaves bring every group to the latest one. The macros are
+# clocked 60 ps ahead of the registers, which the setup budget of a stage
+# ending on macro pins allows, so that their inputs meet the 55 ps hold
+# with few buffers.
+set ::clock_tree_built 1
+read_sdc_mode func
+estimate_parasitics -placement
+report_clock_groups $block clk $build/reports/4_cts_clock_built.txt
+set delay_buffers [balance_clock_latency $block clk BUFx4_ASAP7_75t_L 10.0 10 60.0]
+utl::info FLW 65 "Inserted $delay_buffers clock delay buffers."
+foreach inst [$block getInsts] {
+  if {[string match clock_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+report_clock_groups $block clk $build/reports/4_cts_clock.txt
+puts [read [open $build/reports/4_cts_clock.txt]]
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets are taken at the mean arrival of the port registers, so the
 # SDC is read again once the tree exists.
 estimate_parasitics -placement
-set ::clock_tree_built 1
 read_sdc_mode func
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
@@ -94,7 +116,7 @@ report_clock_min_period
 # too; they are held again for setup.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 20 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose

@@ -88,6 +88,10 @@ check-faults:
 	python3 tests/faults/damage_scan_list.py $(FAULTS_DIR)/scan_chains.txt
 	$(EXPECT_FAILURE) $(FAULTS_DIR)/scan.log "every scan flop listed" \
 	  $(OPENROAD_PYTHON) scripts/check_scan.py $(FAULTS_DIR)/scan_chains.txt $(CHECK_SCAN_DB)
+	cp $(CHECK_SCAN_DB) $(FAULTS_DIR)/lockup.odb
+	$(OPENROAD_PYTHON) tests/faults/damage_scan_chain.py lockup $(FAULTS_DIR)/lockup.odb $(CHECK_SCAN_LIST)
+	$(EXPECT_FAILURE) $(FAULTS_DIR)/lockup.log "chain 3 lockup .*with no lockup latch" \
+	  $(OPENROAD_PYTHON) scripts/check_scan.py $(CHECK_SCAN_LIST) $(FAULTS_DIR)/lockup.odb
 	cp $(CHECK_SYNTH_NETLIST) $(FAULTS_DIR)/withdrawn.v
 	python3 tests/faults/damage_netlist.py $(FAULTS_DIR)/withdrawn.v withdrawn
 	$(EXPECT_FAILURE) $(FAULTS_DIR)/withdrawn.log "1 mentions of fakeram_256x128" \

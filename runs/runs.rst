@@ -152,3 +152,21 @@ Area is standard-cell area without taps.
      - 3,050,711 (router, pass 0), 5,031 broken nets
      - not recorded
      - ``eco_first_try.rst``
+   * - joint gap, flow as at ``abbd9f4``
+     - global route
+     - -30.0
+     - -864.4
+     - +0.8 (12,180 hold buffers)
+     - none
+     - not routed
+     - not recorded
+     - ``clock_tree_balance.rst``
+   * - joint gap, balanced tree and lockup latches
+     - global route
+     - +4.8
+     - 0
+     - +2.4 (1,321 hold buffers)
+     - none
+     - not routed
+     - not recorded
+     - ``clock_tree_balance.rst``

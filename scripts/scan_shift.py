@@ -16,10 +16,20 @@ THREADS = 2
 SNAPSHOTS = 32
 MINIMUM_OVERLAP = 32
 SAMPLE_COLUMN = {"rp_clk": 0, "clk": 1}
+GATE_DELAY_PS = (100, 1500)
+GATE_ARRIVAL_PS = 2000
 
 HEADER = re.compile(r"^chain\s+(\d+)\s+domain\s+(\S+)\s+length\s+(\d+)$")
 INVERTED_NOTE = re.compile(r"^#\s*inverted\s+([01])$")
 FLOP_NAME = re.compile(r"^\S+$")
+LOCKUP = re.compile(r"^lockup\s+(\S+)$")
+SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
+ALIAS = re.compile(r"^\s*assign\s+(\\\S+ |[^=;]+?)\s*=\s*(\\\S+ |[^=;]+?)\s*;", re.M)
+SCAN_FLOP = re.compile(r"^SDF")
+LATCH = re.compile(r"^(DHL|DLL)")
+CLOCK_GATE = re.compile(r"^ICG")
+BUFFER = re.compile(r"^(BUF|HB\d)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()]*?)\s*\)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
@@ -100,9 +110,15 @@ def read_chains(path):
                 continue
             elif header:
                 chains.append({"index": int(header.group(1)), "domain": header.group(2),
-                               "length": int(header.group(3)), "inverted": None, "flops": []})
+                               "length": int(header.group(3)), "inverted": None, "flops": [],
+                               "lockups": [], "elements": []})
+            elif chains and LOCKUP.match(text):
+                name = LOCKUP.match(text).group(1)
+                chains[-1]["lockups"].append((name, len(chains[-1]["flops"])))
+                chains[-1]["elements"].append(("lockup", name))
             elif chains and FLOP_NAME.match(text):
                 chains[-1]["flops"].append(text)
+                chains[-1]["elements"].append(("flop", text))
             else:
                 raise CannotRun(f"{path}:{number}: cannot read '{text}'")
     if not chains:
@@ -138,41 +154,170 @@ def top_module(text, top):
     return match, end
 
 
-def read_netlist(path, top):
-    """Scan flops of the top module with their QN nets, and the cell types it instantiates."""
-    with open(path) as source:
-        text = source.read()
-    header, end = top_module(text, top)
-    body = text[header.end():end]
-    width = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", body, re.M)
-    if width is None:
-        raise CannotRun(f"module {top} has no input scan_in vector")
+class Netlist:
+    """Instances of the top module with their pin nets, and the loads of every net."""
 
-    flops = {}
-    cells = {}
-    for match in INSTANCE.finditer(body):
-        cell, name = match.group(1), match.group(2)
-        if cell in KEYWORDS:
-            continue
-        close = body.find(");", match.end())
-        pins = dict(CONNECTION.findall(body[match.end():close]))
-        connected = any(net.strip() for net in pins.values())
-        cells.setdefault(cell, set()).add(connected)
-        if cell.startswith("SDF"):
-            flops[name.lstrip("\\")] = pins.get("QN", "").strip() or None
-    return text, header, end, int(width.group(1)) + 1, flops, cells
+    def __init__(self, path, top):
+        with open(path) as source:
+            self.text = source.read()
+        self.header, self.end = top_module(self.text, top)
+        body = self.text[self.header.end():self.end]
+        width = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", body, re.M)
+        if width is None:
+            raise CannotRun(f"module {top} has no input scan_in vector")
+        self.width = int(width.group(1)) + 1
+
+        self.flops = {}
+        self.cells = {}
+        self.instances = {}
+        self.loads = {}
+        self.repeater_outputs = {}
+        self.gate_outputs = {}
+        for match in INSTANCE.finditer(body):
+            cell, name = match.group(1), match.group(2).lstrip("\\")
+            if cell in KEYWORDS:
+                continue
+            close = body.find(");", match.end())
+            pins = {pin: net.strip() for pin, net in CONNECTION.findall(body[match.end():close])}
+            self.cells.setdefault(cell, set()).add(any(pins.values()))
+            if SCAN_FLOP.match(cell):
+                self.flops[name] = pins.get("QN") or None
+            if SCAN_FLOP.match(cell) or LATCH.match(cell) or BUFFER.match(cell) or INVERTER.match(cell):
+                self.instances[name] = (cell, pins)
+                for pin, net in pins.items():
+                    if net:
+                        self.loads.setdefault(net, []).append((name, pin))
+            if (BUFFER.match(cell) or INVERTER.match(cell)) and pins.get("Y"):
+                self.repeater_outputs[pins["Y"]] = pins.get("A")
+            if CLOCK_GATE.match(cell):
+                self.instances[name] = (cell, pins)
+                if pins.get("GCLK"):
+                    self.gate_outputs[pins["GCLK"]] = name
+        for target, source in ALIAS.findall(body):
+            self.loads.setdefault(source.strip(), []).append((None, target.strip()))
+            self.repeater_outputs[target.strip()] = source.strip()
+
+    def scan_steps(self, net):
+        """Scan inputs, latch inputs and scan_out ports that a net reaches through repeaters, with inversions."""
+        found = []
+        pending = [(net, 0, 0)]
+        while pending:
+            net, inversions, depth = pending.pop()
+            if depth > 64:
+                raise CannotRun(f"repeater chain longer than 64 cells after net {net}")
+            if SCAN_OUT.match(net.lstrip("\\")):
+                found.append((("port", net.lstrip("\\")), inversions))
+            for name, pin in self.loads.get(net, []):
+                if name is None:
+                    pending.append((pin, inversions, depth + 1))
+                    continue
+                cell, pins = self.instances[name]
+                if SCAN_FLOP.match(cell) and pin == "SI":
+                    found.append((("flop", name), inversions))
+                elif LATCH.match(cell) and pin == "D":
+                    found.append((("lockup", name), inversions))
+                elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A" and pins.get("Y"):
+                    pending.append((pins["Y"], inversions + bool(INVERTER.match(cell)), depth + 1))
+        return found
+
+    def trace(self, index):
+        """Path of one chain from scan_in through SI and QN, and through latches from D to Q.
+
+        Returns the flops and latches as (kind, name) pairs, the port where
+        the path ends, and why it stopped short if it did.
+        """
+        net = f"scan_in[{index}]"
+        where = net
+        path = []
+        seen = set()
+        while True:
+            steps = self.scan_steps(net)
+            if not steps:
+                return path, None, f"the traced path ends after {where}"
+            if len(steps) > 1:
+                reached = ", ".join(name for (_, name), _ in steps[:3])
+                return path, None, f"the traced path forks after {where} to {len(steps)} scan inputs ({reached})"
+            (kind, name), _ = steps[0]
+            if kind == "port":
+                return path, name, None
+            if name in seen:
+                return path, None, f"the traced path loops back to {name}"
+            seen.add(name)
+            path.append((kind, name))
+            where = name
+            net = self.instances[name][1].get("QN" if kind == "flop" else "Q")
+            if not net:
+                return path, None, f"{name} has no {'QN' if kind == 'flop' else 'Q'} net"
+
+    def clock_gate(self, net):
+        """The clock gate whose output reaches a clock net through repeaters, or None."""
+        for _ in range(256):
+            if net in self.gate_outputs:
+                return self.gate_outputs[net]
+            if net not in self.repeater_outputs or not self.repeater_outputs[net]:
+                return None
+            net = self.repeater_outputs[net]
+        raise CannotRun(f"clock path deeper than 256 cells behind net {net}")
 
 
-def probe_netlist(text, header, end, flops, path):
-    """Copy of the netlist whose top also drives the QN of every scan flop to the port scan_state."""
+def gate_delays(netlist):
+    """Delay of each clock gate in the bench, and the arrival of its output after the clock port.
+
+    The delay is fixed by the gate's name, so every run of one netlist skews
+    its clocks alike.
+    """
+    low, high = GATE_DELAY_PS
+    delays = {}
+    for name, (cell, _) in netlist.instances.items():
+        if CLOCK_GATE.match(cell):
+            digest = int(hashlib.sha256(name.encode()).hexdigest()[:8], 16)
+            delays[name] = low + 100 * (digest % ((high - low) // 100 + 1))
+    arrivals = {}
+    for name in delays:
+        arrival = 0
+        gate = name
+        for _ in range(len(delays) + 1):
+            if gate is None:
+                break
+            arrival += delays[gate]
+            gate = netlist.clock_gate(netlist.instances[gate][1].get("CLK", ""))
+        else:
+            raise CannotRun(f"clock gates loop above {name}")
+        if arrival > GATE_ARRIVAL_PS:
+            raise CannotRun(f"clock gates above {name} add up to {arrival} ps, over the bench's {GATE_ARRIVAL_PS} ps")
+        arrivals[name] = arrival
+    return delays, arrivals
+
+
+def clock_arrival(netlist, arrivals, name):
+    gate = netlist.clock_gate(netlist.instances[name][1].get("CLK", ""))
+    return arrivals[gate] if gate else 0
+
+
+def probe_netlist(netlist, delays, path):
+    """Copy of the netlist whose top also drives the QN of every scan flop to the port scan_state.
+
+    Each clock gate gets its bench delay as a parameter.
+    """
+    flops = netlist.flops
+    text, header, end = netlist.text, netlist.header, netlist.end
     names = [name for name, net in flops.items() if net is not None]
     ports = header.group(1)
     lines = [f"  output [{len(names) - 1}:0] scan_state;"]
     lines += [f"  assign scan_state[{bit}] = {flops[name]} ;" for bit, name in enumerate(names)]
+
+    def delayed(match):
+        cell, name = match.group(2), match.group(3)
+        if cell in KEYWORDS or not CLOCK_GATE.match(cell):
+            return match.group(0)
+        delay = delays[name.lstrip("\\")]
+        return f"{match.group(1)}{cell} #(.DELAY_PS({delay})) {name} ("
+
+    body = re.sub(r"^(\s*)([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", delayed, text[header.end(1):end], flags=re.M)
     with open(path, "w") as probe:
         probe.write(text[:header.start(1)])
         probe.write("scan_state,\n    " + ports)
-        probe.write(text[header.end(1):end])
+        probe.write(body)
         probe.write("\n" + "\n".join(lines))
         probe.write(text[end:])
     return names
@@ -322,8 +467,51 @@ def follows(stream_out, stream_in, cycles, minimum):
     return None
 
 
-def judge(chain, patterns, rows, states, flop_bits, flops, report):
+def judge_path(chain, netlist, arrivals):
+    """Problems of the traced path against the list, and how many listed latches come before a later clock."""
     index = chain["index"]
+    path, port, stopped = netlist.trace(index)
+    problems = []
+    traced = {name for kind, name in path if kind == "lockup"}
+    missing = [(name, flops_before) for name, flops_before in chain["lockups"] if name not in traced]
+    if missing:
+        name, flops_before = missing[0]
+        after = f"flop {flops_before - 1} {chain['flops'][flops_before - 1]}" if flops_before else f"scan_in[{index}]"
+        problems.append(f"lockup latch {name} (listed after {after}) is not in the traced path"
+                        + (f", nor are {len(missing) - 1} more listed latches" if len(missing) > 1 else ""))
+    listed = {name for name, _ in chain["lockups"]}
+    unlisted = [name for kind, name in path if kind == "lockup" and name not in listed]
+    if unlisted:
+        problems.append(f"{len(unlisted)} latches in the traced path are not listed, e.g. {' '.join(unlisted[:3])}")
+    if stopped:
+        problems.append(stopped)
+    elif port != f"scan_out[{index}]":
+        problems.append(f"the traced path ends at {port}")
+    for position, (want, got) in enumerate(zip(chain["elements"], path)):
+        if want != got:
+            before = f"after {chain['elements'][position - 1][1]}" if position else "first"
+            problems.append(f"element {position} ({before}) is listed as {' '.join(want)} but traced as {' '.join(got)}")
+            break
+    else:
+        if not stopped and len(path) != len(chain["elements"]):
+            problems.append(f"{len(chain['elements'])} flops and latches listed, {len(path)} traced")
+
+    # A latch matters in the bench where the flop after it is clocked later
+    # than the flop before it.
+    later = 0
+    for position, (kind, name) in enumerate(path):
+        if kind != "lockup" or name not in listed or position == 0 or position + 1 >= len(path):
+            continue
+        before, after = path[position - 1], path[position + 1]
+        if before[0] == "flop" and after[0] == "flop" and \
+                clock_arrival(netlist, arrivals, after[1]) > clock_arrival(netlist, arrivals, before[1]):
+            later += 1
+    return problems, later
+
+
+def judge(chain, patterns, rows, states, flop_bits, netlist, arrivals, report):
+    index = chain["index"]
+    flops = netlist.flops
     length = len(chain["flops"])
     cycles = len(patterns)
     inverted = length % 2
@@ -336,6 +524,10 @@ def judge(chain, patterns, rows, states, flop_bits, flops, report):
         problems.append("no '# inverted' line")
     elif chain["inverted"] != inverted:
         problems.append(f"listed as inverted {chain['inverted']}, but the length is {'odd' if inverted else 'even'}")
+
+    # PATH
+    path_problems, later = judge_path(chain, netlist, arrivals)
+    problems += path_problems
 
     # SCAN OUT
     stream_in = bits(patterns, index)
@@ -377,7 +569,8 @@ def judge(chain, patterns, rows, states, flop_bits, flops, report):
                             f"({len(wrong)} of {len(states)} snapshots wrong)")
             break
 
-    detail = f"length {length}, {'inverted' if inverted else 'not inverted'}, on {chain['domain']}"
+    detail = (f"length {length}, {'inverted' if inverted else 'not inverted'}, on {chain['domain']}, "
+              f"{len(chain['lockups'])} lockup latches ({later} before a later clock)")
     if problems:
         report.item(False, f"chain {index}", f"{detail}; " + "; ".join(problems))
     else:
@@ -414,17 +607,23 @@ def main():
         write_netlist(args.design, netlist, args.work, args.timeout)
     else:
         netlist = args.design
-    text, header, end, width, flops, cells = read_netlist(netlist, args.top)
+    design = Netlist(netlist, args.top)
+    width = design.width
+    delays, arrivals = gate_delays(design)
     probe = os.path.join(args.work, "netlist_probe.v")
-    names = probe_netlist(text, header, end, flops, probe)
+    names = probe_netlist(design, delays, probe)
     flop_bits = {name: bit for bit, name in enumerate(names)}
-    info(f"{shown(netlist)}: {len(flops)} scan flops, {sum(len(chain['flops']) for chain in chains)} listed "
-         f"in {len(chains)} chains, scan_in[{width - 1}:0]")
+    latches = sum(1 for cell, _ in design.instances.values() if LATCH.match(cell))
+    info(f"{shown(netlist)}: {len(design.flops)} scan flops and {latches} latches, "
+         f"{sum(len(chain['flops']) for chain in chains)} flops and {sum(len(chain['lockups']) for chain in chains)} "
+         f"lockup latches listed in {len(chains)} chains, scan_in[{width - 1}:0]")
+    if delays:
+        info(f"{len(delays)} clock gates delay their clocks by {min(delays.values())} to {max(delays.values())} ps")
 
     # CELL MODELS
     models = sorted(os.path.join(MODELS, name) for name in os.listdir(MODELS) if name.endswith(".sv"))
     cell_file = build_cells(args.kit, args.work, args.timeout)
-    physical = cover_cells(cells, [cell_file, BENCH] + models, args.work)
+    physical = cover_cells(design.cells, [cell_file, BENCH] + models, args.work)
 
     # SHIFT
     binary = build_model([BENCH, cell_file, physical] + models + [probe], width, len(names),
@@ -448,7 +647,7 @@ def main():
                 f" for scan_in[{width - 1}:0]")
     for chain in chains:
         if chain["index"] < width:
-            judge(chain, patterns, rows, states, flop_bits, flops, report)
+            judge(chain, patterns, rows, states, flop_bits, design, arrivals, report)
 
     summary = (f"scan shift check of {shown(args.chains)}: {report.items} items, {report.failures} failing, "
                f"{time.time() - start:.0f} s")

@@ -55,6 +55,11 @@ what = "constant_output"
 names = ["lat_lane[2]"]
 reason = "the lane tag is three bits wide for up to eight lanes, and with four lanes its top bit is always 0"
 
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches of the scan chains, placed where a chain passes from one clock group to another"
+
 # CROSSINGS
 # Register accesses cross by a toggle handshake. The request and acknowledge
 # toggles pass two-flop synchronizers, and the address, data and read value

@@ -118,7 +118,13 @@ endmodule
 
 // The kit's Liberty gives the clock gate no function, so read_liberty skips it.
 // Latch open while CLK is low, as latch_posedge_precontrol.
-module ICGx1_ASAP7_75t_L (
+// DELAY_PS skews the gated clock behind its root. scripts/scan_shift.py sets
+// it per instance, at most 2 ns along any clock path, so that a chain that
+// passes to a later clock without a lockup latch loses a bit. The bound keeps
+// the first flop of a chain clear of the scan_in change at 2.5 ns.
+module ICGx1_ASAP7_75t_L #(
+  parameter int DELAY_PS = 0
+) (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
@@ -131,6 +137,6 @@ module ICGx1_ASAP7_75t_L (
     if (!CLK)
       open_latch = ENA | SE;
 
-  assign GCLK = CLK & open_latch;
+  assign #(DELAY_PS * 1ps) GCLK = CLK & open_latch;
 
 endmodule
