@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_design $build/5_route.odb
-set ::clock_tree_built 1
-read_sdc_mode func
 set block [ord::get_db_block]
 global_connect
 write_db $build/6_final.odb
@@ -26,16 +24,23 @@ write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 
+# The port budgets take the register nearest the mean clock arrival when the
+# SDC is read, so it is read on extracted parasitics, as sign-off reads it.
+set ::clock_tree_built 1
+read_sdc_mode func
+
 # REPORTS
 set report_file $build/reports/6_final.txt
 set report [open $report_file w]
 puts $report "instances           [llength [$block getInsts]]"
 puts $report "setup_wns_ps        [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] (slow, extracted)"
 puts $report "setup_tns_ps        [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
-puts $report "hold_wns_ps         [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] (fast, extracted)"
+puts $report "hold_wns_ps         [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] (worst of both corners, extracted)"
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report_file
-report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report_file
+foreach scene {slow fast} {
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -format end >> $report_file
+}
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 puts [read [open $report_file]]

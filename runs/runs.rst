@@ -170,3 +170,12 @@ Area is standard-cell area without taps.
      - not routed
      - not recorded
      - ``clock_tree_balance.rst``
+   * - timer correlation on the second route
+     - final stage, timed again
+     - +0.9
+     - 0
+     - -6.1 (SS), -4.76 (FF), as sign-off
+     - none
+     - not judged
+     - not recorded
+     - ``timer_correlation.rst``
