@@ -23,12 +23,8 @@ global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $build/reports/5_1_grt_congestion.rpt
 
 # REPAIR ON ROUTED PARASITICS
-# Margins come from the comparison of the global-route estimate with the
-# extracted route (runs/timer_correlation.rst): extracted slews reach 1.24
-# times the estimate and loads 1.17 times, and the estimate hides up to
-# 12.5 ps of hold on register paths.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 15
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_design.rpt
@@ -36,7 +32,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_con
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 13 -setup_margin 5 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold buffers landed on setup-critical paths in the first pass (-36.7 ps

@@ -418,8 +418,24 @@ paths at each corner. Run again on the second route, it reports hold at
 -4.76 ps at FF (``g_lane[2].u_lane.u_fetch.back_data[60]``), against
 sign-off's -6.0 and -4.8 ps.
 
-The global-route stage now repairs with the margins proposed above: hold
-13 ps with a 5 ps setup margin, slew 20% and capacitance 15%. Its first
-run on the balanced tree found 2,709 endpoints inside the hold margin (134
-with the old 5 ps margin) and had not finished when this record was
-written, so its buffer count and slack are not known yet.
+The global-route stage was run once on the balanced tree with the margins
+proposed above (hold 13 ps with a 5 ps setup margin, slew 20%,
+capacitance 15%), against the run with the old margins (hold 5 ps, none
+on slew and load):
+
+========================== ============= ==============
+figure                     old margins   new margins
+========================== ============= ==============
+endpoints inside the hold  134           2,709
+margin after the route
+hold buffers added         156           2,535
+instances                  118,686       121,109
+setup WNS / TNS, SS (ps)   +4.8 / 0      -7.3 / -10.3
+hold WNS, FF (ps)          +2.4          +5.6
+========================== ============= ==============
+
+The new margins put 3,700 hold buffers in the block, above the 3,000 that
+the size plan allows, and the instance count above the routed ceiling
+before routing, and they cost setup. The stage went back to the old
+margins. The 12.5 ps that the estimate hides is left to the repair on
+extracted parasitics after routing, where the two timers agree.
