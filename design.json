@@ -67,6 +67,7 @@
       "+test=rst_core",
       "+test=rst_rp",
       "+test=rst_both",
+      "+test=rst_min +verilator+rand+reset+2",
       "+test=long_short",
       "+test=corner_cases",
       "+test=test_mode"

@@ -37,7 +37,10 @@ test or run that covers it. Run names are the testbench's plusargs
        one-word buffer, ``pm_ready`` comes from per-lane credits, and map
        reads are issued to meet the slot.
      - The six-cycle assertion in the lane, active in every run;
-       ``test=mapwrite`` writes to decoding lanes in every cycle.
+       ``test=mapwrite`` writes to decoding lanes in every cycle;
+       ``test=long_short`` checks that a job's first word leaves a fixed
+       number of cycles after its start plus its ring time, whatever the
+       job's length.
    * - R3
      - One throughput figure over one span for all lanes hides a slow
        lane (0.907 for six good lanes and one 10% longer), and a 64-cycle
@@ -47,7 +50,8 @@ test or run that covers it. Run names are the testbench's plusargs
        on full 2,048-latent jobs, and contexts carry per-word valid flags
        in place of a sweep.
      - ``test=workload`` prints ``FIGURE lane_bins_per_cycle``;
-       ``test=long_short`` runs unequal lanes.
+       ``test=long_short`` runs unequal lanes and holds case ``zeros``
+       (one-bin latents only) to 0.9 bins per cycle.
    * - R4
      - The kit's model of ``fakeram_256x64`` ORs each write into the
        array, so 0x15 over 0x2A reads 0x3F, and an uninitialised array
@@ -67,8 +71,9 @@ test or run that covers it. Run names are the testbench's plusargs
        alone swallows its acknowledge, and the port takes nothing while
        the core is in reset.
      - ``test=rst_core``, ``test=rst_rp`` and ``test=rst_both``: each reset
-       in each cycle of a transfer, after odd and even access counts, with
-       an access in the first cycle after release.
+       in each cycle of a transfer, after odd and even access counts;
+       ``test=rst_min``: an access presented in the first cycle after each
+       release, performed exactly once.
    * - R6
      - A synchronous reset behind a closed clock gate never reaches the
        gated flops, and the packer then sends ``lat_valid`` with random
@@ -78,7 +83,10 @@ test or run that covers it. Run names are the testbench's plusargs
        reset is asserted, and the minimum reset length covers the latch
        and one gated edge.
      - Gate-level runs from random starts (sign-off ``gatesim``), the
-       four-state simulation, and ``test=rst_both`` at minimum length.
+       four-state simulation, ``test=rst_both`` at minimum length, and
+       ``test=rst_min``: power-up from random register contents with both
+       resets at the minimum length, then each reset alone and together at
+       the minimum length.
    * - R7
      - ``rst_n`` falling just after an edge lets ``bs_ready`` accept a
        chunk while the dispatcher clears, and writes in the strip
@@ -88,7 +96,9 @@ test or run that covers it. Run names are the testbench's plusargs
        ``lat_valid`` low in the cycle it clears the logic; the interface
        states that writes accepted just before the reset may be lost.
      - ``test=rst_core``: ``rst_n`` at each phase of traffic, checking
-       that no handshake completes in reset.
+       that no handshake completes in reset; ``test=rst_min``: map writes
+       and chunks presented from the first cycle after release reach the
+       next job.
    * - R8
      - A chunk against the ``bs_room`` rule or with a bad tag waits at the
        shared input and hangs every lane.
@@ -160,7 +170,8 @@ test or run that covers it. Run names are the testbench's plusargs
      - The ten-bit probability is clamped to 1 to 1022 after truncation,
        so both parts of every split are at least 32.
      - Model test of the clamp; ``test=corner_cases`` (case ``outlier``:
-       smallest scale, weights 0x00 and 0xFF).
+       smallest scale, weights 0x00 and 0xFF; case ``clamp``: blends at the
+       top of the ten-bit range).
    * - S5
      - Asynchronous reset assertion reaches ports, clock gates and SRAM
        controls untimed, so ``pm_ready`` can fall inside a neighbour's
@@ -169,5 +180,5 @@ test or run that covers it. Run names are the testbench's plusargs
      - Both resets are synchronized for assertion and release, and the
        registered reset forces the ports, opens the gates and clears the
        logic in one cycle.
-     - ``test=rst_core`` and ``test=rst_rp``; the sign-off timing of the
-       reset paths.
+     - ``test=rst_core``, ``test=rst_rp`` and ``test=rst_min``; the
+       sign-off timing of the reset paths.

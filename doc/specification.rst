@@ -360,3 +360,120 @@ view, 240 ps with the 10% derate), and a path that ends on a macro pin has
 about 780 ps, because the macros need 50 ps of setup and their inputs get
 hold buffers. Stage 3 therefore ends on flip-flops, and on the context
 store's read address only through the 2:1 choice.
+
+Test plan
+---------
+
+The testbench drives EDEC at its ports only. Every output word is compared
+with the reference model through cases that a generator builds from the
+model: map words, table, chunks, the expected words in output order, the bin
+count of each lane and the ring time of each word's last bin. In every run
+the bench checks the rules of :doc:`interface` in every cycle (ready low in
+reset, data held until taken, ``bs_room`` credits, the ``rp_ack`` timing and
+a single acknowledge per access), and the six-cycle assertion in each lane
+is active. The sign-off takes at most twelve runs, so several requirements
+share a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - run
+     - stimulus
+     - checks
+   * - ``test=workload``
+     - Full jobs on all lanes (case ``workload``).
+     - Bit-exact words, ``BINS``, at least 0.9 bins per cycle on each
+       lane; prints ``FIGURE lane_bins_per_cycle``.
+   * - ``test=backpressure +seed=2``
+     - Random ``lat_ready``, a paced source with gaps in random order,
+       gaps between map writes, staggered starts.
+     - Bit-exact words, no overflow error bit, all credits back.
+   * - ``test=mapwrite``
+     - A map write in every cycle to decoding and to idle lanes.
+     - Bit-exact words, write bursts before ``pm_ready`` falls equal at
+       start and end.
+   * - ``test=regs``
+     - Every register, unlisted addresses, writes during decode, a table
+       load to a waiting lane.
+     - Reset values, read-back, W1C, ``STATUS`` and ``BINS`` during
+       decode, settings taken at the start only.
+   * - ``test=malformed``
+     - Bad tags, an overfilled substream, a flush, then a clean job.
+     - Other lanes bit-exact, error bits, flush within 32 cycles.
+   * - ``test=rst_core``
+     - ``rst_n`` alone at 25 ns in eight phases of traffic, and in every
+       half core cycle of a pending ``WEIGHT`` write and a pending start,
+       from 9 ns before it is presented to 23.5 ns after.
+     - No handshake in reset, the access delayed and performed once,
+       ``STATUS`` in the first access after release, reset values, a clean
+       job.
+   * - ``test=rst_rp``
+     - ``rp_rst_n`` alone at 25 ns in every 0.61 ns of a ``TAB_HI``
+       transfer, after odd and even access counts, while lanes decode.
+     - ``TAB_ADDR`` moved once or not at all, core jobs bit-exact.
+   * - ``test=rst_both``
+     - Both resets at 25 ns in random traffic states, and in every
+       0.67 ns of a start access.
+     - ``ID`` in the first access after release, reset values, no replayed
+       start, a clean job.
+   * - ``test=rst_min +verilator+rand+reset+2``
+     - Power-up from random register contents with both resets at 25 ns.
+       Then twelve rounds from random traffic states: each reset alone,
+       both together, and both with the pins falling or rising apart by
+       1 to 11 ns and overlapping by exactly 25 ns.
+     - A ``TAB_HI`` write presented in the first cycle after each release
+       is performed exactly once. After a core reset, the next job's map
+       writes and chunks wait on their ports from the first cycle and the
+       job is bit-exact. After a port reset alone, the running jobs are
+       bit-exact.
+   * - ``test=long_short``
+     - Cases ``mixed`` and ``unequal``, case ``zeros`` (256 words of eight
+       one-bin latents on each lane), then cases ``single`` and ``steady``
+       one lane at a time with all chunks in the lane before the start.
+     - Per-lane order and rates; at least 0.9 bins per cycle on ``zeros``.
+       The first word of every ``single`` and ``steady`` job leaves the
+       same number of cycles after the ``rp_clk`` edge that takes the start
+       plus its ring time, whatever the job's length.
+   * - ``test=corner_cases``
+     - Cases ``outlier``, ``saturate``, ``rewrite_a``, ``rewrite_b`` and
+       ``clamp`` (blends at the top of the ten-bit range).
+     - Bit-exact words, clamps at both ends.
+   * - ``test=test_mode``
+     - Table and map writes in test mode, ``rst_n`` in test mode.
+     - SRAMs untouched, the reset pin acting at once.
+
+The reset requirements are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - requirement
+     - runs
+   * - each reset alone in mid-traffic
+     - ``rst_core``, ``rst_rp``, ``rst_min``
+   * - an access in the first cycle after each reset ends
+     - ``rst_min`` (every kind of reset), ``rst_core``
+   * - each reset at 25 ns, alone and together, from a random start state
+     - ``rst_min``; ``rst_core``, ``rst_rp`` and ``rst_both`` also use 25 ns
+   * - a reset in each cycle of a register-port transfer
+     - ``rst_core`` (``rst_n``), ``rst_rp`` (``rp_rst_n``), ``rst_both``
+       (both)
+
+Only the first word of a timed job is checked for its cycle, because the
+number of finished words a lane holds for the packer is not specified. A
+lane that finishes two words within a few cycles waits for an output place
+even with ``lat_ready`` high, so later words of the same jobs leave up to a
+few cycles late.
+
+The ``zeros`` case passes its floor at 0.907 to 0.910 bins per cycle. Its
+three substreams finish eight-bin words in consecutive slots, so a lane
+waits for an output place although ``lat_ready`` stays high, about 170 of
+2,250 cycles on lanes 1 to 3 and 85 on lane 0. Lane 0 loses about 90 more
+cycles because the next word's latent-0 table read can only be granted in
+the latent-7 slot, three cycles before the claim, and arrives one cycle
+late.
+The Lane section lists the first as a stall cause but not the second, and
+a workload rich in zero latents would fall below the figure goal of 0.95.
+Both are open.

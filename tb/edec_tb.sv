@@ -216,20 +216,27 @@ module edec_tb;
   end
 
   // The registered reset acts two edges after the pin changes, in both directions. In test mode the pin acts at once.
+  // Between a release and the next edge the low count still belongs to the reset being released.
   function automatic bit core_in_reset();
     if (test_mode)
       return !rst_n;
-    return (!rst_n && core_low_edges >= 2) || (rst_n && core_high_edges <= 1 && core_last_low >= 2);
+    if (!rst_n || core_high_edges == 0)
+      return core_low_edges >= 2;
+    return core_high_edges <= 1 && core_last_low >= 2;
   endfunction
 
   function automatic bit rp_in_reset();
-    return (!rp_rst_n && rp_low_edges >= 2) || (rp_rst_n && rp_high_edges <= 1 && rp_last_low >= 2);
+    if (!rp_rst_n || rp_high_edges == 0)
+      return rp_low_edges >= 2;
+    return rp_high_edges <= 1 && rp_last_low >= 2;
   endfunction
 
   // rp_ack is a flop with a synchronous reset, so an acknowledge launched at the edge where the reset takes
   // effect is still seen for one cycle; the access it ends was performed before the reset.
   function automatic bit rp_ack_held_low();
-    return (!rp_rst_n && rp_low_edges >= 3) || (rp_rst_n && rp_high_edges <= 1 && rp_last_low >= 3);
+    if (!rp_rst_n || rp_high_edges == 0)
+      return rp_low_edges >= 3;
+    return rp_high_edges <= 1 && rp_last_low >= 3;
   endfunction
 
   // Reset pins never move within 20 ps of an edge of either clock, so that bench and synchronizer agree on the edge count.
@@ -287,6 +294,7 @@ module edec_tb;
   logic [139:0] case_expect [256 * CASE_LANES];
   logic [63:0] case_expect_index [CASE_LANES];
   logic [31:0] case_bins [CASE_LANES];
+  logic [31:0] case_finish [256 * CASE_LANES];
   logic [63:0] table_held [128];
   bit table_known = 1'b0;
 
@@ -313,11 +321,11 @@ module edec_tb;
 
   task automatic load_case(input string name);
     string folder;
-    string files [8];
+    string files [9];
     int start;
     int count;
     folder = {"tests/cases/", name, "/"};
-    files = '{"cdf.hex", "config.hex", "map.hex", "chunks.hex", "chunk_index.hex", "expect.hex", "expect_index.hex", "bins.hex"};
+    files = '{"cdf.hex", "config.hex", "map.hex", "chunks.hex", "chunk_index.hex", "expect.hex", "expect_index.hex", "bins.hex", "finish.hex"};
     case_name = name;
     foreach (files[i])
       if (!file_exists({folder, files[i]})) begin
@@ -334,6 +342,7 @@ module edec_tb;
     foreach (case_expect[i]) case_expect[i] = EXPECT_SENTINEL;
     foreach (case_expect_index[i]) case_expect_index[i] = CHUNK_SENTINEL;
     foreach (case_bins[i]) case_bins[i] = 32'hFFFFFFFF;
+    foreach (case_finish[i]) case_finish[i] = 32'hFFFFFFFF;
 
     $readmemh({folder, "cdf.hex"}, case_cdf);
     $readmemh({folder, "config.hex"}, case_config);
@@ -343,6 +352,7 @@ module edec_tb;
     $readmemh({folder, "expect.hex"}, case_expect);
     $readmemh({folder, "expect_index.hex"}, case_expect_index);
     $readmemh({folder, "bins.hex"}, case_bins);
+    $readmemh({folder, "finish.hex"}, case_finish);
 
     // consistency
     if (case_cdf[127] == CHUNK_SENTINEL || case_config[15] == 32'hFFFFFFFF || case_map[256 * CASE_LANES - 1] == {2{CHUNK_SENTINEL}}
@@ -355,7 +365,8 @@ module edec_tb;
       if (case_config[2 + lane] > 256 || count != case_len(lane) || start + count > 256 * CASE_LANES)
         fail($sformatf("case %s lane %0d: LEN %0d does not match %0d expected words", name, lane, case_config[2 + lane], count));
       for (int word = 0; word < count && start + word < 256 * CASE_LANES; word++)
-        if (case_expect[start + word][139:137] != 3'b000 || case_expect[start + word][136] != (word == count - 1))
+        if (case_expect[start + word][139:137] != 3'b000 || case_expect[start + word][136] != (word == count - 1)
+            || case_finish[start + word] == 32'hFFFFFFFF || (word > 0 && case_finish[start + word] <= case_finish[start + word - 1]))
           fail($sformatf("case %s lane %0d: expected word %0d malformed", name, lane, word));
       for (int sub = 0; sub < 3; sub++) begin
         start = int'(case_chunk_index[3 * lane + sub][63:32]);
@@ -369,6 +380,7 @@ module edec_tb;
 
   // LANE EXPECTATIONS
   logic [139:0] lane_expect [LANES][256];
+  int lane_finish [LANES][256];
   int lane_expect_count [LANES];
   int lane_received [LANES];
   bit lane_armed [LANES];
@@ -382,8 +394,10 @@ module edec_tb;
     int start;
     start = int'(case_expect_index[lane][63:32]);
     lane_expect_count[lane] = case_len(lane);
-    for (int word = 0; word < case_len(lane); word++)
+    for (int word = 0; word < case_len(lane); word++) begin
       lane_expect[lane][word] = case_expect[start + word];
+      lane_finish[lane][word] = int'(case_finish[start + word]);
+    end
     lane_received[lane] = 0;
     lane_bins[lane] = int'(case_bins[lane]);
     lane_ignore[lane] = 1'b0;
@@ -514,6 +528,33 @@ module edec_tb;
     return $sformatf("addr %02x last %0b data %032x", word[135:128], word[136], word[127:0]);
   endfunction
 
+  // START TIMING
+  // With its chunks in the FIFOs, lat_ready high and the other lanes idle, a lane has no cause to stall before its first
+  // word is finished, so that word leaves a fixed number of cycles after the ring time of its last bin, whatever the
+  // job's length. The count starts at the rp_clk edge that takes the start write, and the first timed job of each lane
+  // sets the number. Later words are not timed, because the output places a lane holds are not specified.
+  bit timing_on [LANES];
+  bit timing_known [LANES];
+  longint timing_anchor [LANES];
+  longint timing_offset [LANES];
+  int timed_jobs = 0;
+
+  function automatic void check_timing(input int lane, input longint edge_cycle);
+    longint offset;
+    if (lane_received[lane] != 0)
+      return;
+    offset = edge_cycle - timing_anchor[lane] - longint'(lane_finish[lane][0]);
+    timed_jobs++;
+    if (!timing_known[lane]) begin
+      timing_offset[lane] = offset;
+      timing_known[lane] = 1'b1;
+      note($sformatf("lane %0d: the first word leaves %0d cycles after the start edge plus its ring time", lane, offset));
+    end else if (offset != timing_offset[lane]) begin
+      fail($sformatf("lane %0d: first word (addr %02x, ring time %0d, case %s, LEN %0d) left %0d cycles after the start edge plus its ring time, %0d in the first timed job",
+                     lane, lat_addr, lane_finish[lane][0], case_name, lane_expect_count[lane], offset, timing_offset[lane]));
+    end
+  endfunction
+
   function automatic void take_word(input longint edge_cycle);
     int lane;
     logic [139:0] expected;
@@ -537,6 +578,8 @@ module edec_tb;
     expected = lane_expect[lane][lane_received[lane]];
     if (lat_word() != expected)
       fail($sformatf("lane %0d word %0d: expected %s, got %s", lane, lane_received[lane], word_text(expected), word_text(lat_word())));
+    if (timing_on[lane])
+      check_timing(lane, edge_cycle);
     lane_received[lane]++;
     lane_last_cycle[lane] = edge_cycle;
   endfunction
@@ -564,6 +607,11 @@ module edec_tb;
   // Everything on the core ports is sampled and driven at the falling edge of clk: outputs are stable there,
   // and a valid/ready pair seen there is a transfer at the next rising edge.
   bit core_cleared = 1'b0;
+  bit core_eager = 1'b0;  // present from the first cycle after rst_n rises, before the ports are ready
+
+  function automatic bit core_may_present();
+    return !core_in_reset() || (core_eager && rst_n);
+  endfunction
 
   always @(negedge clk) begin
     core_reset_step();
@@ -636,7 +684,7 @@ module edec_tb;
       chunks_sent++;
     end
     bs_taken = 1'b0;
-    if (!bs_valid && !core_in_reset()) begin
+    if (!bs_valid && core_may_present()) begin
       if (raw_chunks.size() != 0) begin
         // rule-breaking chunks ignore bs_room
         bs_valid = 1'b1;
@@ -678,7 +726,7 @@ module edec_tb;
         burst_count++;
     end
     pm_taken = 1'b0;
-    if (!pm_valid && !core_in_reset() && map_writes.size() != 0 && $urandom_range(99) >= map_gap_percent) begin
+    if (!pm_valid && core_may_present() && map_writes.size() != 0 && $urandom_range(99) >= map_gap_percent) begin
       pm_valid = 1'b1;
       pm_lane = map_writes[0].lane;
       pm_addr = map_writes[0].addr;
@@ -731,6 +779,9 @@ module edec_tb;
 
   rp_command_t rp_commands [$];
   int rp_next_id = 0;
+  bit rp_eager = 1'b0;  // present while the port's own reset is still being released
+  int rp_resets = 0;
+  int rp_resets_at_present = 0;
   int rp_state = RP_IDLE;
   int rp_current = 0;
   int rp_wait_edges = 0;
@@ -745,6 +796,9 @@ module edec_tb;
   longint rp_req_cycle [RP_SLOTS];
   longint rp_ack_cycle [RP_SLOTS];
   longint rp_accesses = 0;
+
+  always @(negedge rp_rst_n)
+    rp_resets++;
 
   always @(negedge rp_clk) begin
     rp_now = $realtime;
@@ -776,7 +830,7 @@ module edec_tb;
           rp_done[rp_current % RP_SLOTS] = 1'b1;
           rp_accesses++;
           rp_state = RP_ACKED;
-        end else if (rp_checks_on && rp_in_reset()) begin
+        end else if (rp_checks_on && rp_in_reset() && rp_resets != rp_resets_at_present) begin
           // dropped by the port's reset
           rp_done[rp_current % RP_SLOTS] = 1'b1;
           rp_req = 1'b0;
@@ -797,7 +851,7 @@ module edec_tb;
       end
     endcase
     if (rp_state == RP_IDLE) begin
-      if (rp_commands.size() != 0 && rp_rst_n && rp_high_edges >= 1) begin
+      if (rp_commands.size() != 0 && rp_rst_n && (rp_high_edges >= 1 || rp_eager)) begin
         rp_current = int'(rp_commands[0].id);
         rp_req = 1'b1;
         rp_write = rp_commands[0].write;
@@ -810,12 +864,32 @@ module edec_tb;
         rp_wait_edges = 0;
         rp_take_edge = rp_cycle + 1;
         rp_take_known = !rp_in_reset();
+        rp_resets_at_present = rp_resets;
         rp_state = RP_WAIT;
       end else begin
         rp_req = 1'b0;
       end
     end
   end
+
+  // The core edge count at the first rising edge after an access is presented dates a timed start. Where that edge
+  // lies within 100 ps of a clk edge, bench and design may order the two differently.
+  longint rp_take_cycle [RP_SLOTS];
+  bit rp_take_clear [RP_SLOTS];
+
+  function automatic bit near_clk_rise();
+    real now;
+    longint phase;
+    now = $realtime;
+    phase = (longint'(now * 1000.0) - clk_low_ps) % clk_period_ps;
+    return phase < 100 || phase > clk_period_ps - 100;
+  endfunction
+
+  always @(posedge rp_clk)
+    if (rp_state == RP_WAIT && rp_wait_edges == 0) begin
+      rp_take_cycle[rp_current % RP_SLOTS] = cycle;
+      rp_take_clear[rp_current % RP_SLOTS] = !near_clk_rise();
+    end
 
   task automatic rp_post(input bit write, input logic [11:0] addr, input logic [31:0] data, output int id);
     id = rp_next_id;
@@ -1008,6 +1082,12 @@ module edec_tb;
   endtask
 
   task automatic check_reset_values(input string when);
+    check_control_reset_values(when);
+    expect_reg(REG_TAB_LO, 32'hFFFFFFFF, 32'd0, when);
+    expect_reg(REG_TAB_ADDR, 32'h00000F7F, 32'd0, when);
+  endtask
+
+  task automatic check_control_reset_values(input string when);
     expect_reg(REG_ID, 32'hFFFFFFFF, ID_RESET, when);
     expect_reg(REG_STATUS, 32'hFFFFFFFF, 32'd0, when);
     expect_reg(REG_ERROR, 32'hFFFFFFFF, 32'd0, when);
@@ -1017,8 +1097,6 @@ module edec_tb;
       expect_reg(REG_LEN + 12'(lane), 32'h000001FF, LEN_RESET, when);
       expect_reg(REG_BINS + 12'(lane), 32'hFFFFFFFF, 32'd0, when);
     end
-    expect_reg(REG_TAB_LO, 32'hFFFFFFFF, 32'd0, when);
-    expect_reg(REG_TAB_ADDR, 32'h00000F7F, 32'd0, when);
   endtask
 
   task automatic wait_cycles(input int count);
@@ -1049,6 +1127,14 @@ module edec_tb;
     return most * factor + 3000;
   endfunction
 
+  // The 10 % margin covers the start crossing and the output path on a 256-word job.
+  function automatic void check_full_rate(input logic [7:0] mask);
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane] && lane_rate(lane) < 0.9)
+        fail($sformatf("lane %0d decodes %0.3f bins per cycle with no stall source (case %s), the design decodes one per cycle", lane,
+                       lane_rate(lane), case_name));
+  endfunction
+
   // TEST: WORKLOAD
   // A lane's span runs from the core cycle in which the start write is presented at the register port to the edge
   // at which its last word is taken at lat_. It holds the register-port crossing and the output path, so the figure
@@ -1069,11 +1155,7 @@ module edec_tb;
       if (mask[lane] && lane_last_cycle[lane] > last)
         last = lane_last_cycle[lane];
     $display("FIGURE cycles %0d", last - first);
-
-    // The 10 % margin covers the start crossing and the output path on a 256-word job.
-    for (int lane = 0; lane < LANES; lane++)
-      if (mask[lane] && lane_rate(lane) < 0.9)
-        fail($sformatf("lane %0d decodes %0.3f bins per cycle with no stall source, the design decodes one per cycle", lane, lane_rate(lane)));
+    check_full_rate(mask);
   endtask
 
   // TEST: BACKPRESSURE
@@ -1473,7 +1555,7 @@ module edec_tb;
   task automatic test_rst_core(input string name);
     int id;
     int delays [8];
-    real offsets [14];
+    real offsets [$];
     logic [31:0] value;
     logic [31:0] data;
     bit strict;
@@ -1515,8 +1597,10 @@ module edec_tb;
     end
 
     // a pending WEIGHT write and a pending start, with the reset before the access could reach the core (strict)
-    // and later in the transfer (either outcome, never a second one)
-    offsets = '{-9.0, -3.0, 0.0, 0.5, 1.0, 2.0, 3.5, 5.0, 7.0, 9.0, 12.0, 15.0, 18.0, 22.0};
+    // and in every half core cycle of the transfer up to beyond its acknowledge (either outcome, never a second one)
+    offsets = '{-9.0, -3.0};
+    for (int step = 0; step < 48; step++)
+      offsets.push_back(0.5 * real'(step));
     late_kept = 0;
     late_lost = 0;
     foreach (offsets[k]) begin
@@ -1695,6 +1779,151 @@ module edec_tb;
     clean_short_job("at the end");
   endtask
 
+  // TEST: RST_MIN
+  // Each reset at its minimum length, alone and with the other, from random states of traffic. The first access after
+  // each reset is presented in the first cycle after release. On the register port it is a TAB_HI write, whose address
+  // count shows that it was performed exactly once; after a core reset the map writes and chunks of the next job also
+  // wait on their ports from that cycle.
+  localparam real RESET_MIN_NS = 25.0;
+
+  localparam int MIN_CORE = 0;
+  localparam int MIN_RP = 1;
+  localparam int MIN_BOTH = 2;
+  localparam int MIN_CORE_FIRST = 3;
+  localparam int MIN_RP_FIRST = 4;
+  localparam int MIN_CORE_LAST = 5;
+  localparam int MIN_KINDS = 6;
+
+  function automatic string minimum_name(input int kind);
+    case (kind)
+      MIN_CORE: return "rst_n alone";
+      MIN_RP: return "rp_rst_n alone";
+      MIN_BOTH: return "both resets together";
+      MIN_CORE_FIRST: return "both resets, rst_n falling first";
+      MIN_RP_FIRST: return "both resets, rp_rst_n falling first";
+      default: return "both resets, rst_n rising last";
+    endcase
+  endfunction
+
+  // Pins that move at different times overlap by exactly the minimum length.
+  task automatic pulse_minimum(input int kind, input real lead_ns);
+    case (kind)
+      MIN_CORE: pulse_core_reset(RESET_MIN_NS);
+      MIN_RP: pulse_rp_reset(RESET_MIN_NS);
+      MIN_BOTH: pulse_both_resets(RESET_MIN_NS);
+      MIN_CORE_FIRST, MIN_RP_FIRST: begin
+        clear_of_edges();
+        if (kind == MIN_CORE_FIRST)
+          rst_n = 1'b0;
+        else
+          rp_rst_n = 1'b0;
+        #(lead_ns);
+        pulse_both_resets(RESET_MIN_NS);
+      end
+      default: begin
+        clear_of_edges();
+        rst_n = 1'b0;
+        rp_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        clear_of_edges();
+        rp_rst_n = 1'b1;
+        #(lead_ns);
+        clear_of_edges();
+        rst_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic test_rst_min(input string name);
+    int id;
+    int kind;
+    int table_address;
+    logic [7:0] busy;
+    logic [7:0] next;
+    logic [31:0] value;
+    string when;
+    load_case(name);
+    write_config();
+    ensure_table();
+    prepare(case_lanes());
+    clean_short_job("after the power-up reset");
+
+    for (int round = 0; round < 2 * MIN_KINDS; round++) begin
+      kind = round % MIN_KINDS;
+      when = $sformatf("%s at the minimum length, round %0d", minimum_name(kind), round);
+      busy = (8'($urandom()) & case_lanes()) | 8'h01;
+      next = case_lanes();
+
+      // the register port's write lands in a lane's table at an address the count can follow
+      table_address = $urandom_range(126);
+      reg_write(REG_TAB_ADDR, {20'd0, 1'b0, 3'(SPARE), 1'b0, 7'(table_address)});
+      reg_write(REG_TAB_LO, case_cdf[table_address][31:0]);
+
+      busy_traffic(busy);
+      wait_cycles($urandom_range(150));
+      #(period_ns * real'($urandom_range(9)) / 10.0);
+      fork
+        pulse_minimum(kind, 1.0 + 0.5 * real'($urandom_range(20)));
+      join_none
+      #0.1;
+      if (kind != MIN_RP) begin
+        wait (core_cleared);
+        queue_maps(next);
+        for (int lane = 0; lane < LANES; lane++)
+          if (next[lane])
+            arm_source(lane);
+        core_eager = 1'b1;
+      end
+      wait (rst_n && rp_rst_n);
+
+      // first access
+      rp_eager = 1'b1;
+      value = kind == MIN_RP ? case_cdf[table_address][63:32] : case_cdf[0][63:32];
+      rp_post(1'b1, REG_TAB_HI, value, id);
+      rp_wait(id);
+      rp_eager = 1'b0;
+      core_eager = 1'b0;
+      lat_ready_mode = 0;
+      if (!rp_acked[id % RP_SLOTS])
+        fail($sformatf("TAB_HI write presented in the first cycle after %s not acknowledged", when));
+
+      if (kind == MIN_RP) begin
+        expect_reg(REG_TAB_ADDR, 32'h00000F7F, {20'd0, 1'b0, 3'(SPARE), 1'b0, 7'(table_address + 1)}, {"TAB_ADDR after ", when});
+
+        // core traffic went on through the port's reset
+        wait_lanes(busy, 2);
+        check_finished(busy, 1'b1);
+      end else begin
+        // performed once, against the reset value of TAB_ADDR, so lane 0's word 0 is put back
+        expect_reg(REG_TAB_ADDR, 32'h00000F7F, 32'h00000001, {"TAB_ADDR after ", when});
+        expect_reg(REG_TAB_LO, 32'hFFFFFFFF, 32'd0, {"TAB_LO after ", when});
+        check_control_reset_values({"after ", when});
+        load_word_zero();
+        idle_check(when);
+
+        // the job whose map writes and chunks were presented from the first cycle
+        wait_maps_written();
+        write_config();
+        for (int lane = 0; lane < LANES; lane++)
+          if (next[lane])
+            arm_expect(lane);
+        start_lanes(next);
+        wait_lanes(next, 2);
+        check_finished(next, 1'b1);
+      end
+      if (failures != 0)
+        note($sformatf("failures seen by the end of %s", when));
+    end
+    clean_short_job("at the end");
+  endtask
+
+  task automatic load_word_zero();
+    post_write(REG_TAB_ADDR, 32'h00000800);
+    post_write(REG_TAB_LO, case_cdf[0][31:0]);
+    post_write(REG_TAB_HI, case_cdf[0][63:32]);
+    wait_writes();
+  endtask
+
   // TEST: LONG_SHORT
   task automatic test_long_short();
     string names [2];
@@ -1706,12 +1935,93 @@ module edec_tb;
       run_case_job(case_lanes(), 2);
       report_rates(case_lanes(), {names[i], "_lane_bins_per_cycle"});
     end
+
+    // Words of eight one-bin latents need a table read in nearly every slot and give the substreams equal word lengths.
+    load_case("zeros");
+    write_config();
+    ensure_table();
+    run_case_job(case_lanes(), 2);
+    report_rates(case_lanes(), "");
+    check_full_rate(case_lanes());
+    test_start_timing();
+  endtask
+
+  // TEST: START TIMING
+  task automatic preload(input int lane);
+    longint deadline;
+    arm_source(lane);
+    deadline = cycle + 4000;
+    while ((source_backlog(lane) != 0 || bs_valid) && cycle < deadline)
+      @(negedge clk);
+    if (cycle >= deadline)
+      fail($sformatf("lane %0d: %0d chunks of case %s unsent before the start, more than the lane holds", lane, source_backlog(lane), case_name));
+    wait_cycles(64);
+  endtask
+
+  // The start is presented at an rp_clk falling edge whose next rising edge, which takes it, lies clear of clk edges.
+  task automatic timed_start(input int lane);
+    int id;
+    real now;
+    longint take_phase;
+    wait (rp_commands.size() == 0 && rp_state == RP_IDLE);
+    repeat (2) @(negedge rp_clk);
+    forever begin
+      @(negedge rp_clk);
+      now = $realtime;
+      take_phase = (longint'(now * 1000.0) + RP_PERIOD_PS + RP_PERIOD_PS / 2 - clk_low_ps) % clk_period_ps;
+      if (take_phase >= 200 && take_phase <= clk_period_ps - 200)
+        break;
+    end
+    #0.1;
+    rp_post(1'b1, REG_CTRL, 32'(1 << lane), id);
+    wait (rp_presented[id % RP_SLOTS]);
+    @(posedge rp_clk);
+    #0.01;
+    if (!rp_take_clear[id % RP_SLOTS])
+      fail($sformatf("lane %0d: start write taken at an rp_clk edge next to a clk edge", lane));
+    timing_anchor[lane] = rp_take_cycle[id % RP_SLOTS];
+    lane_start_cycle[lane] = rp_req_cycle[id % RP_SLOTS];
+    timing_on[lane] = 1'b1;
+    rp_wait(id);
+    if (!rp_acked[id % RP_SLOTS])
+      fail($sformatf("start of lane %0d not acknowledged", lane));
+  endtask
+
+  // One lane at a time, so that no two lanes meet in the packer.
+  task automatic test_start_timing();
+    string names [2];
+    logic [7:0] mask;
+    int expected;
+    names = '{"single", "steady"};
+    lat_ready_mode = 0;
+    expected = 0;
+    foreach (names[i]) begin
+      load_case(names[i]);
+      write_config();
+      ensure_table();
+      mask = case_lanes();
+      queue_maps(mask);
+      wait_maps_written();
+      for (int lane = 0; lane < LANES; lane++)
+        if (mask[lane]) begin
+          preload(lane);
+          arm_expect(lane);
+          timed_start(lane);
+          wait_lanes(8'(1 << lane), 2);
+          timing_on[lane] = 1'b0;
+          expected++;
+          check_finished(8'(1 << lane), 1'b1);
+        end
+    end
+    if (timed_jobs != expected)
+      fail($sformatf("%0d of %0d jobs timed", timed_jobs, expected));
+    note($sformatf("%0d timed jobs, each first word at its lane's offset", timed_jobs));
   endtask
 
   // TEST: CORNER_CASES
   task automatic test_corner_cases();
-    string names [4];
-    names = '{"outlier", "saturate", "rewrite_a", "rewrite_b"};
+    string names [5];
+    names = '{"outlier", "saturate", "rewrite_a", "rewrite_b", "clamp"};
     foreach (names[i]) begin
       load_case(names[i]);
       write_config();
@@ -1794,15 +2104,20 @@ module edec_tb;
       source_enable[lane] = 1'b0;
       source_spacing[lane] = 0;
       source_last_sent[lane] = 0;
+      timing_on[lane] = 1'b0;
+      timing_known[lane] = 1'b0;
     end
 
-    // both resets from time zero
-    #30.0;
+    // both resets from time zero, at the minimum length in rst_min, whose first access follows at once
+    #(test_name == "rst_min" ? RESET_MIN_NS : 30.0);
     clear_of_edges();
     rst_n = 1'b1;
     rp_rst_n = 1'b1;
-    wait_cycles(8);
+    rp_eager = test_name == "rst_min";
+    if (!rp_eager)
+      wait_cycles(8);
     reg_read(REG_ID, data);
+    rp_eager = 1'b0;
     if (data != ID_RESET)
       fail($sformatf("ID %08x, expected %08x", data, ID_RESET));
     if (data[15:8] != 8'(LANES))
@@ -1832,6 +2147,9 @@ module edec_tb;
     end else if (test_name == "rst_both") begin
       if (!$value$plusargs("case=%s", name)) name = "short";
       test_rst_both(name);
+    end else if (test_name == "rst_min") begin
+      if (!$value$plusargs("case=%s", name)) name = "short";
+      test_rst_min(name);
     end else if (test_name == "long_short") begin
       test_long_short();
     end else if (test_name == "corner_cases") begin

@@ -54,11 +54,20 @@ def review_word():
     return parameters, latents
 
 
+def small_word(rng):
+    """Scale indices 0 to 15, a few bits per latent."""
+    parameters = [(int(rng.integers(-8, 8)), int(rng.integers(0, 16))) for _ in range(8)]
+    word = edec.sample_latents([edec.pack_map_word(parameters)], 1, rng)[0]
+    return parameters, word
+
+
 def pattern_lane(rng, pattern):
     parameters = []
     latents = []
     for kind in pattern:
-        if kind == "long":
+        if kind == "small":
+            params, word = small_word(rng)
+        elif kind == "long":
             params, word = long_word(rng)
         elif kind == "review":
             params, word = review_word()
@@ -200,6 +209,82 @@ def case_saturate(rng):
     return dict(lanes=lanes, weight=0xFFFFFFFF, rates=0x11)
 
 
+# Every substream of these cases codes in at most three chunks, which is what a source can place in the lane before
+# the start, so that no bin of the job waits for bits.
+PRELOAD_CHUNKS = 3
+
+
+def preloaded_lane(rng, pattern):
+    table = edec.gaussian_table()
+    for _ in range(100):
+        parameters, values, latents = pattern_lane(rng, pattern)
+        map_words = [edec.pack_map_word(params) for params in parameters]
+        encoded = edec.encode_values(map_words, values, table, edec.WEIGHT_DEFAULT, edec.RATES_DEFAULT)
+        if max(len(chunks) for chunks in encoded.chunks) <= PRELOAD_CHUNKS:
+            return parameters, values, latents
+    raise RuntimeError(f"no draw of {pattern[:4]}... fits in {PRELOAD_CHUNKS} chunks a substream")
+
+
+def case_single(rng):
+    return dict(lanes=[preloaded_lane(rng, ["small"]) for _ in range(LANES)])
+
+
+def case_steady(rng):
+    patterns = [
+        ["zero"] * 40 + ["small"] * 2 + ["zero"] * 40,
+        ["small"] * 8,
+        (["small", "zero", "zero"] * 8)[:23],
+        ["review"] + ["zero"] * 24 + ["small"] * 2,
+        ["zero"] * 3,
+        ["small", "small"],
+        ["zero"] * 64,
+        (["zero", "small"] * 6)[:11],
+    ]
+    return dict(lanes=[preloaded_lane(rng, pattern) for pattern in patterns])
+
+
+def case_zeros(rng):
+    return dict(lanes=[pattern_lane(rng, ["zero"] * 256) for _ in range(LANES)])
+
+
+def clamp_table(rng):
+    """Zero, gt1 and gt2 fields near one, so that blends reach the top of the ten-bit range."""
+    table = []
+    for _ in range(edec.TABLE_WORDS):
+        zero = int(rng.integers(0xFF00, 0x10000))
+        sign = int(rng.integers(0x1000, 0xF000))
+        gt1 = int(rng.integers(0xFE00, 0x10000))
+        gt2 = int(rng.integers(0xFE00, 0x10000))
+        table.append(zero | sign << 16 | gt1 << 32 | gt2 << 48)
+    return table
+
+
+def case_clamp(rng):
+    """Mostly zero values under fast rates, so that the ten-bit probabilities of every kind sit at and near 1023."""
+    lanes = []
+    for length in [256, 256, 256, 256, 64, 64, 64, 64]:
+        parameters = workload_parameters(rng, length)
+        values = []
+        for _ in range(length):
+            word = []
+            for _ in range(8):
+                draw = rng.random()
+                if draw < 0.88:
+                    q = 0
+                elif draw < 0.94:
+                    q = int(rng.choice([-1, 1]))
+                elif draw < 0.98:
+                    q = int(rng.choice([-2, 2]))
+                else:
+                    q = int(rng.choice([-1, 1]) * rng.integers(3, 40))
+                word.append(q)
+            values.append(word)
+        latents = [[edec.mean_integer(mean) + q for (mean, _), q in zip(params, word)]
+                   for params, word in zip(parameters, values)]
+        lanes.append((parameters, values, latents))
+    return dict(lanes=lanes, weight=0xE0FBD0F8, rates=0x21, table=clamp_table(rng))
+
+
 CASE_BUILDERS = [
     ("workload", case_workload, 1001),
     ("mixed", case_mixed, 1002),
@@ -209,6 +294,10 @@ CASE_BUILDERS = [
     ("rewrite_a", case_rewrite, 1006),
     ("rewrite_b", case_rewrite, 1007),
     ("short", case_short, 1008),
+    ("single", case_single, 1009),
+    ("steady", case_steady, 1010),
+    ("clamp", case_clamp, 1011),
+    ("zeros", case_zeros, 1012),
 ]
 
 
@@ -267,10 +356,12 @@ def write_case(name, case):
 
     expect_lines = []
     expect_index = []
+    finish_lines = []
     for _, _, decoded in lanes:
         expect_index.append(f"{len(expect_lines):08x}{len(decoded.words):08x}")
         expect_lines += [f"{(int(last) << 136) | (address << 128) | data:035x}"
                          for address, data, last in decoded.words]
+        finish_lines += [f"{decoded.finish_times[address]:08x}" for address, _, _ in decoded.words]
 
     write_lines(os.path.join(folder, "cdf.hex"), [f"{word:016x}" for word in table])
     write_lines(os.path.join(folder, "config.hex"), [f"{value:08x}" for value in config])
@@ -279,6 +370,7 @@ def write_case(name, case):
     write_lines(os.path.join(folder, "chunk_index.hex"), chunk_index)
     write_lines(os.path.join(folder, "expect.hex"), expect_lines)
     write_lines(os.path.join(folder, "expect_index.hex"), expect_index)
+    write_lines(os.path.join(folder, "finish.hex"), finish_lines)
     write_lines(os.path.join(folder, "bins.hex"), [f"{decoded.bins:08x}" for _, _, decoded in lanes])
     return lanes
 
