@@ -60,7 +60,7 @@ the row names another run.
 | power | reported | 109.5 mW, of which 86.6 mW in the macros (estimate) | sign-off power |
 | lanes and macros | 4 to 8 lanes, 4 macros a lane | 4 lanes, 16 macros | `runs/trial_synthesis.rst` |
 | placed instances | 48,000 estimated; corrected plan at four lanes: about 110,000 before the clock tree, at most 121,000 routed | 109,029 after global placement, 118,513 after the clock tree (`runs/clock_tree_balance.rst`); 127,599 after the last route, with the tree of that time | `make checks` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change nothing at the ports (test plan in the specification) | sign-off mutants on the current bench |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; of the four survivors, three are proved to change nothing at the ports and one is argued (test plan in the specification) | sign-off mutants on the current bench |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off coverage |
 
 The requirements estimated about 48,000 placed instances. The design as
