@@ -105,9 +105,12 @@ global_route -start_incremental
 # CLOCK LEAVES
 # The limit on clock-pin slew is 60 ps at TT, and these pins read about
 # 1.44 times their TT slew at SS. Where a clock pin reads over 75 ps at SS,
-# the sinks of its net that lie more than 15 um from the driver get a
-# buffer of their own beside them, since the slew comes from the long wire
-# rather than from the load.
+# the sinks of its net that lie more than 15 um from the driver are moved
+# to a copy of the leaf buffer placed among them, since the slew comes from
+# the long wire rather than from the load. A copy keeps the number of
+# stages. A buffer added behind the old one made the far sinks the latest
+# of the domain (88.1 ps of register skew on the global route's estimate,
+# against 59.7 ps with the copy).
 source [file join [file dirname [info script]] clock_groups.tcl]
 set clock_slew_limit 75.0
 
@@ -140,26 +143,24 @@ foreach net [dict values $slow_nets] {
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
   set far_iterms {}
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $near_distance} {
-      lappend far [iterm_pin $iterm]
       lappend far_iterms $iterm
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
   }
-  if {[llength $far] == 0} {
+  if {[llength $far_iterms] == 0} {
     utl::warn FLW 85 "Clock net [$net getName] has no sink beyond 15 um and is left as it is."
     continue
   }
-  # The buffer goes on the far sink nearest their centre, because the centre
+  # The copy goes on the far sink nearest their centre, because the centre
   # itself can fall on a wall when the sinks lie on both sides of it.
-  set count [llength $far]
+  set count [llength $far_iterms]
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
   set best_distance ""
@@ -168,11 +169,31 @@ foreach net [dict values $slow_nets] {
     set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
       set best_distance $distance
-      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set location [list $x $y]
     }
   }
+  set leaf [$driver getInst]
+  set master [$leaf getMaster]
+  if {![regexp {^BUFx} [$master getName]]} {
+    utl::warn FLW 87 "Clock net [$net getName] is driven by [$master getName], not a buffer, and is left as it is."
+    continue
+  }
   set name eco_clock_$clock_buffers
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $far -location $location -buffer_name $name -net_name ${name}_net
+  set copy [odb::dbInst_create $block $master $name]
+  $copy setLocation {*}$location
+  $copy setPlacementStatus PLACED
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  foreach iterm $far_iterms {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
   incr clock_buffers
 }
 utl::info FLW 86 "[dict size $slow_nets] clock nets over [format %.0f $clock_slew_limit] ps at SS, $clock_buffers clock buffers added."
@@ -253,25 +274,98 @@ utl::info FLW 81 "[llength $new_cells] cells added, [llength $changed_cells] res
 
 global_route -end_incremental -allow_congestion
 
-# A router in a new session routes every net that has a guide, on top of
-# its kept wires. Only the changed nets keep their guides.
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr cleared
+# PIN ACCESS
+# A cell pin that has lost its access point stops the router with
+# DRT-1231, also on a net that the repair did not touch (two scan-enable
+# pins of lane 3 in a trial on the second route). Pin access is computed
+# here, once, and every net with a standard-cell pin that has no access
+# point is routed again from its guides.
+pin_access
+set blocked_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    if {[llength [$iterm getPrefAccessPoints]] == 0 && [llength [net_pins $net]] > 1} {
+      utl::info FLW 88 "Pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no access point; net [$net getName] is routed again."
+      dict set touched [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr blocked_pins
+    }
   }
 }
-utl::info FLW 83 "Guides cleared on $cleared kept nets."
+utl::info FLW 89 "$blocked_pins pins without an access point."
+
+# A router in a new session routes every net that has a guide, on top of
+# its kept wires. Only the changed nets keep their guides. The others are
+# kept aside for a net that the router still finds without access.
+set kept_guides [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  if {[llength $guides] > 0} {
+    dict set kept_guides [$net getName] $guides
+    $net clearGuides
+  }
+}
+utl::info FLW 83 "Guides cleared on [dict size $kept_guides] kept nets."
 
 # DETAILED ROUTE
-# Pin access is computed again for every cell, and the first pass visits
-# the whole die however few nets have guides, so the stage takes about an
-# hour.
-detailed_route \
+# The first pass visits the whole die however few nets have guides. If the
+# router stops on a pin without access all the same, that pin's net gets
+# its guides back and loses its wires, and the route starts again.
+set route_args [list \
   -output_drc $build/reports/5_3_eco_drc.rpt \
   -save_guide_updates \
-  -verbose 1
+  -no_pin_access \
+  -verbose 1]
+set route_log $build/logs/5_3_eco_route_attempt.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set file [open $route_log]
+  set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin_name]
+  close $file
+  if {$attempt == 3 || !$found} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error $message
+  }
+  set net [$iterm getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {[dict exists $kept_guides [$net getName]]} {
+    foreach guide [dict get $kept_guides [$net getName]] {
+      lassign $guide layer via_layer x_min y_min x_max y_max congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
+    }
+  }
+  dict set touched [$net getName] 1
+  utl::warn FLW 90 "Route attempt $attempt stopped on pin $pin_name; net [$net getName] is routed again."
+}
 set markers [detailed_route_num_drvs]
 
 set unrouted 0

@@ -148,14 +148,24 @@ libraries give 1.44 times the typical slew (median over the clock pins,
 1.50 at most), so the stage works to 75 ps at SS.
 
 For each clock net with a pin over 75 ps at SS on extracted parasitics,
-the sinks more than 15 um from the driver are moved behind a new
-``BUFx12`` (``eco_clock_N``), which is placed on the far sink nearest
-their centre. The centre itself can fall on a wall. The resizer's
-legaliser crashes on the first inserted buffer (signal 8 in
-``dpl::Opendp::pointOffMacro``) unless a placement check has set up its
-grid, so the stage runs ``check_placement`` first. The new buffers are
-ordinary cells to the rest of the stage: they are legalised with the hold
-buffers and their nets are routed with the other changed nets.
+the sinks more than 15 um from the driver are moved to a copy of the leaf
+buffer (``eco_clock_N``, same cell, same input net), which is placed on
+the far sink nearest their centre. The centre itself can fall on a wall.
+The first version put a new ``BUFx12`` behind the leaf buffer in place of
+a copy; the skew figures below made us change it. Only buffers are copied,
+and a net driven by any other cell is reported (FLW-0087) and left as it
+is. The resizer's legaliser crashes on the first inserted buffer (signal 8
+in ``dpl::Opendp::pointOffMacro``) unless a placement check has set up its
+grid, so the stage runs ``check_placement`` first. The copies are ordinary
+cells to the rest of the stage: they are legalised with the hold buffers
+and their nets are routed with the other changed nets.
+
+On the global route's estimate 11 nets have a pin over 75 ps. Eight are
+leaves of lane 1's bit buffer (gated subtrees ``entry_clock`` and
+``current_clock``), each a ``BUFx12`` at x 73 to 75 um with one sink
+beside it and six to eight sinks at x 24 to 35 um, across wall pair 0.
+The other three are delay buffers (``BUFx4``) of the tree stage's latency
+balance with two to seven sinks beyond 15 um.
 
 Register skew of the split
 --------------------------
@@ -177,7 +187,7 @@ one ungated leaf with its resistances raised 200 times, failed as it must
      - 51.2 ps
      - 34.2 ps
      - lane 1 bit buffer
-   * - same, after the clock-leaf split
+   * - same, after the split with a ``BUFx12`` behind the leaf
      - 77.4 ps
      - 43.8 ps
      - lane 1 bit buffer
@@ -187,21 +197,77 @@ one ungated leaf with its resistances raised 200 times, failed as it must
      - lane 1 bit buffer
 
 On the placement estimate the long leaves cost little delay, so the split
-only adds a buffer's delay to the far sinks and moves them 22.5 ps past
-the latest flip-flop before it. On the global route's estimate the same
-leaves are the latest pins because of their slew (573.7 ps), so the split
-may reduce the skew there. The final
-extraction decides, and the split has to be judged on skew as well as on
-slew.
+with an added buffer only adds that buffer's delay to the far sinks and
+moves them 22.5 ps past the latest flip-flop before it. A second probe
+split the same leaves and then ran the tree stage's latency balance again
+(placement estimate, clock wires as M5). The balance added 895 buffers in
+two rounds, raised every group by about 50 ps, and left 75.4 ps of skew,
+because the spread is then inside the split groups: the balance works on
+each group's median.
 
-A second probe split the same leaves on the global route's database and
-then ran the tree stage's latency balance again (placement estimate,
-clock wires as M5). The balance added 895 buffers in two rounds, raised
-every group by about 50 ps, and left 75.4 ps of skew, because the spread
-is now inside the split groups: the balance works on each group's median.
-A split that keeps the skew has to give the near sinks a buffer of the
-same kind as well, or the tree has to keep each leaf on one side of a
-wall in the first place.
+A third probe (``build/clone_probe``, not kept) compared three ways of
+splitting the 11 nets on the global route's database, each followed by
+legalisation and an incremental global route, and read the flip-flops'
+clock arrivals on the global route's estimate and on the placement
+estimate. The figures are the timer's own, with the checker's selection of
+flip-flops (clk domain, macros aside). The placement figure of the
+unsplit tree is the check's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - split
+     - cells
+     - skew SS, global route
+     - skew FF, global route
+     - skew SS, placement
+     - worst clock pin SS, global route
+   * - none
+     - 0
+     - 124.7 ps
+     - 93.1 ps
+     - 51.2 ps
+     - 277.4 ps
+   * - ``BUFx12`` behind the leaf, far sinks
+     - 11
+     - 88.1 ps
+     - 52.0 ps
+     - 77.4 ps
+     - 74.2 ps
+   * - same, near sinks behind a second ``BUFx12``
+     - 22
+     - 83.0 ps
+     - 46.1 ps
+     - 73.1 ps
+     - 74.2 ps
+   * - copy of the leaf buffer, far sinks
+     - 11
+     - 59.7 ps
+     - 37.6 ps
+     - 58.5 ps
+     - 74.2 ps
+
+The copy keeps the number of stages, so the far sinks lose the slew of
+the long wire and gain no buffer delay. It is the only split that keeps
+the skew within 60 ps on both estimates, by 0.3 ps and 1.5 ps, and the
+stage now uses it. The latest flip-flops are still lane 1's bit buffer
+(511.8 ps against 452.1 ps at the earliest), so the margin rests on that
+lane's placement across wall pair 0 (``placement_by_lane.rst``). The
+final extraction decides.
+
+Pin access
+----------
+
+A trial on the unchanged second route stopped with DRT-1231 on two pins
+of nets that no repair had touched (below, control runs). The stage now
+runs ``pin_access`` once after the incremental global route, and every
+net with a standard-cell pin that has no preferred access point loses its
+wires and keeps its guides, so the router routes it again (FLW-0088,
+FLW-0089). The router then runs with ``-no_pin_access``. If it still
+stops with DRT-1231, the stage reads the pin from the router's log, gives
+that net back its guides (kept aside when the guides were cleared),
+removes its wires and starts the route again, twice at most (FLW-0090).
+The list of such pins and the retry have not yet met a real case.
 
 Run with extraction and router stubbed
 --------------------------------------
@@ -248,10 +314,12 @@ Failed or not checked
   extraction. Setting up the placement estimate after the SPEF is read
   stops with EST-0104 (inconsistent parasitics state), so the repair sees
   those nets as pin loads alone.
-- The stage's router recomputes pin access for every cell and its first
+- The stage computes pin access for every cell and the router's first
   pass visits the whole die, which takes about an hour at the earlier
   machine's speed. The repair at the end of the routing stage's own
   session, where the router keeps its state, was not tried.
-- The clock-leaf split was run on the global route's estimate only. Its
-  effect on register skew and on hold at the far sinks is judged on the
-  final extraction.
+- The clock-leaf split was run on the global route's and the placement
+  estimates only. Its effect on register skew and on hold at the far
+  sinks is judged on the final extraction. The slew at the copies' inputs,
+  which now hang on the net above the leaf, is not a clock-pin figure and
+  was not read.
