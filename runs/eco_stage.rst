@@ -293,6 +293,42 @@ buffers (BUF, HB)          12,639     12,659
 cells without fillers      118,686    118,706
 ========================== ========== ==============
 
+A second run of the same kind, after the change to leaf copies and the
+pin-access list, read SPEF files that the timer had written from the
+global route's estimate, so that the stage took the same path as on an
+extracted database (``read_spef``, then edits). Only extraction, pin
+access and the router were stubbed. It ended as it must with FLW-0082
+after 10 min 41 s at three threads, 7.4 GB peak::
+
+    [INFO FLW-0086] 9 clock nets over 75 ps at SS, 9 clock buffers added.
+    [INFO RSZ-0032] Inserted 38 hold buffers.
+    [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    [INFO FLW-0081] 47 cells added, 1 resized, 102 nets to route, 0 wires removed.
+    [INFO FLW-0089] 0 pins without an access point.
+    [INFO FLW-0083] Guides cleared on 113654 kept nets.
+
+========================== ========== ==============
+figure (SPEF of estimate)  before     after
+========================== ========== ==============
+setup WNS, SS (ps)         +13.6      +2.6
+hold WNS, FF (ps)          +2.0       +4.0
+clock-pin slew, SS (ps)    274.8      97.2
+buffers (BUF, HB)          12,639     12,686
+cells without fillers      118,686    118,733
+========================== ========== ==============
+
+The clock-pin figure after the repair is not a result. The worst pin
+(94 to 97 ps) sits on a delay buffer's net whose two far sinks moved to a
+copy, and the timer still reads that net's old parasitics, with the wire
+to the far sinks, from the SPEF. The placement probe above, which
+estimates every net again, gave 74.2 ps for the same split. The access
+list was empty because the global route's database holds the access
+points of its own session. A first try of this run, with the parasitics
+from the estimator as in the first stubbed run, stopped in the resizer
+with EST-0104 (inconsistent parasitics state) after the copies were made
+through the database API. With the parasitics from a SPEF, which is the
+stage's real case, the resizer ran.
+
 Checks of the stage itself
 --------------------------
 

@@ -197,6 +197,15 @@ Area is standard-cell area without taps.
      - not routed
      - not recorded
      - ``eco_stage.rst``
+   * - ECO stage with leaf copies, router stubbed, on SPEF of the global route's estimate
+     - repair and legalisation of new cells
+     - +2.6 (estimate)
+     - 0
+     - +4.0 (FF)
+     - none
+     - not routed
+     - not recorded
+     - ``eco_stage.rst``
    * - third route, balanced tree and joint gap
      - detailed route, stopped in pass 2 at the end of the session
      - +4.8 (global route)
