@@ -215,3 +215,12 @@ Area is standard-cell area without taps.
      - 5,682 after pass 1 (router)
      - not recorded
      - ``route_third_pass.rst``
+   * - fourth route, balanced tree and joint gap
+     - detailed route, fill
+     - +4.8 (global route)
+     - 0
+     - +2.4 (FF, global route)
+     - none
+     - 1 (router, M3 spacing against VSS)
+     - not recorded
+     - ``route_fourth_pass.rst``

@@ -29,11 +29,11 @@ setup at SS, +2.4 ps of hold at FF and no overflow
 (`runs/clock_tree_balance.rst`). An ECO stage on the routed database
 repairs hold, slew and the long clock leaves on extracted parasitics and
 routes the changed nets again. It is part of `make gds`
-(`runs/eco_stage.rst`). The detailed route of this flow takes about five
-hours on the current machine. Its first run reached 5,682 router markers
-after pass 1 (5,485 on the second route) and was stopped in pass 2, so no
-layout of the current flow has been signed off yet
-(`runs/route_third_pass.rst`).
+(`runs/eco_stage.rst`). The detailed route of this flow took 5 h 35 min on
+the current machine and ended with one router marker, an M3 spacing
+against the power grid (`runs/route_fourth_pass.rst`). The ECO stage, the
+final stage, the views and the sign-off run have not yet run on it, so no
+layout of the current flow has been signed off yet.
 
 The RTL was frozen at commit `5d5b1e7` and changed once since, at
 `987bc21`, because the sign-off rtl check could not read its gated register
