@@ -23,7 +23,7 @@ pin  14 min 47      (access)   8 min 44
 2    1 h 25 min 10  4,194      43 min 03, 4,092
 3    1 h 02 min 59  209        29 min 14, 208
 4    10 min 42      5          4 min 17, 17
-end  3 min        1          0 min 51, 8
+end  3 min          1          0 min 51, 8
 ==== ============== ========== ========================
 
 Peak memory was 38.9 GB, in pass 1. The whole stage took 5 h 35 min
