@@ -92,8 +92,14 @@ eco: route
 # The macros have LEF abstracts only, so their cells stay empty in the GDS.
 CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 
-final: eco
-	$(call stage,6_final,$(BUILD)/5_3_eco.odb flow/6_final.tcl flow/layout_png.py $(ORFS_INPUTS),$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.def,$(OPENROAD) flow/6_final.tcl)
+# The ECO stage stays out of the chain (ECO=no) until its incremental route
+# works in a new session (runs/eco_stage.rst), so the final stage reads the
+# routed database.
+ECO ?= no
+FINAL_INPUT = $(if $(filter yes,$(ECO)),$(BUILD)/5_3_eco.odb,$(BUILD)/5_route.odb)
+
+final: $(if $(filter yes,$(ECO)),eco,route)
+	$(call stage,6_final,$(FINAL_INPUT) flow/6_final.tcl flow/layout_png.py $(ORFS_INPUTS),$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.def,FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/6_final.tcl)
 
 gds: final
 	$(call stage,6_gds,$(BUILD)/6_final.def flow/6_gds.py $(KIT_STAMP),$(BUILD)/6_final.gds,$(PYTHON_EXE) flow/6_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds --lef $$(sed -n "s/^KIT_[A-Z_]*LEFS* = //p" $(KIT)/kit.mk) --cells $(CELL_GDS))

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_design $build/5_3_eco.odb
+load_design $::env(FINAL_INPUT)
 set block [ord::get_db_block]
 global_connect
 write_db $build/6_final.odb
