@@ -85,8 +85,12 @@ route: grt
 
 # Slew, hold and setup are repaired on extracted parasitics, and only the
 # changed nets are routed again (runs/eco_stage.rst).
+# ECO_ROUTE_END_ITER bounds the router's passes (empty: the router's own
+# limit), since each pass over the routed die takes over an hour.
+ECO_ROUTE_END_ITER ?=
+
 eco: route
-	$(call stage,5_3_eco,$(BUILD)/5_route.odb flow/5_3_eco.tcl $(ORFS_INPUTS),$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco.txt,$(OPENROAD) flow/5_3_eco.tcl)
+	$(call stage,5_3_eco,$(BUILD)/5_route.odb flow/5_3_eco.tcl $(ORFS_INPUTS),$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco.txt,ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD) flow/5_3_eco.tcl)
 
 # FINAL DATABASE AND GDS
 # The macros have LEF abstracts only, so their cells stay empty in the GDS.

@@ -220,6 +220,10 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# The new cells' supply pins join the rails before the route, so that the
+# router sees their rail shapes as part of the supply nets.
+global_connect
+
 set new_cells {}
 set changed_cells {}
 set moved 0
@@ -304,36 +308,20 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 89 "$blocked_pins pins without an access point."
 
-# A router in a new session routes every net that has a guide, on top of
-# its kept wires. Only the changed nets keep their guides. The others are
-# kept aside for a net that the router still finds without access.
-set kept_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  if {[llength $guides] > 0} {
-    dict set kept_guides [$net getName] $guides
-    $net clearGuides
-  }
-}
-utl::info FLW 83 "Guides cleared on [dict size $kept_guides] kept nets."
-
 # DETAILED ROUTE
-# The first pass visits the whole die however few nets have guides. If the
-# router stops on a pin without access all the same, that pin's net gets
-# its guides back and loses its wires, and the route starts again.
+# Every net keeps its saved guides. A router in a new session loads the
+# kept wires, routes only the nets without wires in its first three passes
+# and may rip up any net with guides after that. A net without guides
+# could never be ripped up, so its markers would stay.
 set route_args [list \
   -output_drc $build/reports/5_3_eco_drc.rpt \
+  -drc_report_iter_step 1 \
   -save_guide_updates \
   -no_pin_access \
   -verbose 1]
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+}
 set route_log $build/logs/5_3_eco_route_attempt.log
 for {set attempt 1} {1} {incr attempt} {
   utl::teeFileBegin $route_log
@@ -356,12 +344,6 @@ for {set attempt 1} {1} {incr attempt} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  if {[dict exists $kept_guides [$net getName]]} {
-    foreach guide [dict get $kept_guides [$net getName]] {
-      lassign $guide layer via_layer x_min y_min x_max y_max congested
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
-    }
   }
   dict set touched [$net getName] 1
   utl::warn FLW 90 "Route attempt $attempt stopped on pin $pin_name; net [$net getName] is routed again."

@@ -2,7 +2,22 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_design $::env(FINAL_INPUT)
 set block [ord::get_db_block]
+
+# SUPPLY PINS
+# global_connect skips do-not-touch cells (ODB-0383), which leaves the
+# clock delay buffers of the tree stage with supply pins on no net. The
+# flag is lifted for the connection and set again.
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
 write_db $build/6_final.odb
 
 # NETLIST AND DEF

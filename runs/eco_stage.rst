@@ -264,9 +264,9 @@ runs ``pin_access`` once after the incremental global route, and every
 net with a standard-cell pin that has no preferred access point loses its
 wires and keeps its guides, so the router routes it again (FLW-0088,
 FLW-0089). The router then runs with ``-no_pin_access``. If it still
-stops with DRT-1231, the stage reads the pin from the router's log, gives
-that net back its guides (kept aside when the guides were cleared),
-removes its wires and starts the route again, twice at most (FLW-0090).
+stops with DRT-1231, the stage reads the pin from the router's log,
+removes that net's wires and starts the route again, twice at most
+(FLW-0090).
 The list of such pins and the retry have not yet met a real case.
 
 Run with extraction and router stubbed
@@ -329,6 +329,67 @@ with EST-0104 (inconsistent parasitics state) after the copies were made
 through the database API. With the parasitics from a SPEF, which is the
 stage's real case, the resizer ran.
 
+Runs on the fourth route
+------------------------
+
+The stage ran twice on the fourth route's database (``make views
+THREADS=8``, then a trial in a scratch folder), and both runs were
+stopped in the router's first pass. The repair itself behaved as on the
+stubbed runs. On the extracted SPEF it found +5.8 ps of setup and -3.4 ps
+of hold, and it added 142 cells::
+
+    worst slack max 5.8
+    worst slack min -3.4
+    [INFO FLW-0086] 10 clock nets over 75 ps at SS, 10 clock buffers added.
+    [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+    [INFO RSZ-0032] Inserted 129 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    [INFO FLW-0081] 142 cells added, 0 resized, 286 nets to route, 144 wires removed.
+    [INFO FLW-0089] 0 pins without an access point.
+
+In the first run the guides of the 113,565 untouched nets were cleared,
+as the stage then did. The router's first pass went from no violations
+at 20% of the die to 1,242,558 at 30%, with warnings on the short
+segments of untouched nets near the markers, and its memory reached
+43.9 GB at 40% after 32 minutes. We stopped it before it ran the machine
+out of memory::
+
+    [INFO FLW-0083] Guides cleared on 113565 kept nets.
+    [INFO DRT-0157] Number of guides:     3522
+        Completing 20% with 0 violations.
+        Completing 30% with 1242558 violations.
+        Completing 40% with 1242558 violations.
+        elapsed time = 00:32:11, memory = 43860.72 (MB).
+
+The router's source was read to find out what it does with a routed
+database in a new session. It loads every net's wires and marks the nets
+that have them as routed. In its first three passes it routes only the
+nets without wires and keeps the others as they are. From the fourth pass
+on it may rip up any net that has guides. A net without guides can never
+be ripped up, but its shapes are still checked, so the clearing of guides
+made the untouched nets immovable and did not make the pass any shorter.
+It also explains the 5,031 open nets of the first try on the second route,
+where nets whose wires the incremental global route had removed kept no
+guides. Where the 1.2 million violations come from was not found, because
+the run was stopped before the router wrote its marker report.
+
+The stage now keeps every guide, joins the new cells' supply pins before
+the route, writes the router's marker report after every pass, and takes
+a bound on the router's passes (``ECO_ROUTE_END_ITER``). A second run with
+these changes and a bound of three passes ran in a scratch folder beside
+the sign-off run. Its first pass had no violation at 10% of the die after
+7 minutes, at 20.8 GB, and the system's out-of-memory killer ended it when
+the two runs together filled the 47 GB of the machine (it had been given
+the highest out-of-memory score for that case, and the sign-off run
+went on).
+
+Each pass of the router over the routed die therefore takes over an hour
+(7 minutes a tenth of the die) and 21 to 44 GB, whatever the number of
+changed nets. A stage of one to three passes costs 1.5 to 4 hours on this
+machine and cannot run beside another large job. Until a run ends with
+no marker and no open net, ``make final`` reads the routed database and
+the ECO stage stays out of the chain (``ECO=yes`` puts it back).
+
 Checks of the stage itself
 --------------------------
 
@@ -344,16 +405,17 @@ Failed or not checked
 
 - The stage has not yet run to its end on a routed database, so no
   ``5_3_eco.odb`` exists. The route, the fill, the marker count and every
-  figure after the route are unmeasured. ``make final`` now reads the
-  ECO database, so ``make gds`` needs this stage to pass.
+  figure after the route are unmeasured. ``make final`` reads the routed
+  database until it does.
+- The cause of the 1,242,558 violations of the first run on the fourth
+  route is not known.
+- The repair at the end of the routing stage's own session, where the
+  router keeps its state, was not tried. It would make the routing stage
+  longer than the 5 h 35 min it takes now.
 - The changed nets have no parasitics between the repair and the final
   extraction. Setting up the placement estimate after the SPEF is read
   stops with EST-0104 (inconsistent parasitics state), so the repair sees
   those nets as pin loads alone.
-- The stage computes pin access for every cell and the router's first
-  pass visits the whole die, which takes about an hour at the earlier
-  machine's speed. The repair at the end of the routing stage's own
-  session, where the router keeps its state, was not tried.
 - The clock-leaf split was run on the global route's and the placement
   estimates only. Its effect on register skew and on hold at the far
   sinks is judged on the final extraction. The slew at the copies' inputs,
