@@ -90,7 +90,7 @@ route: grt
 ECO_ROUTE_END_ITER ?=
 
 eco: route
-	$(call stage,5_3_eco,$(BUILD)/5_route.odb flow/5_3_eco.tcl $(ORFS_INPUTS),$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco.txt,ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD) flow/5_3_eco.tcl)
+	$(call stage,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/reports/scan_chains.txt flow/5_3_eco.tcl $(ORFS_INPUTS),$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco.txt $(BUILD)/reports/5_3_eco_scan_chains.txt,ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD) flow/5_3_eco.tcl)
 
 # FINAL DATABASE AND GDS
 # The macros have LEF abstracts only, so their cells stay empty in the GDS.
@@ -101,6 +101,7 @@ CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_
 # routed database.
 ECO ?= no
 FINAL_INPUT = $(if $(filter yes,$(ECO)),$(BUILD)/5_3_eco.odb,$(BUILD)/5_route.odb)
+FINAL_SCAN_LIST = $(if $(filter yes,$(ECO)),$(BUILD)/reports/5_3_eco_scan_chains.txt,$(BUILD)/reports/scan_chains.txt)
 
 final: $(if $(filter yes,$(ECO)),eco,route)
 	$(call stage,6_final,$(FINAL_INPUT) flow/6_final.tcl flow/layout_png.py $(ORFS_INPUTS),$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.def,FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/6_final.tcl)
@@ -127,7 +128,7 @@ test: ci
 SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: gds
-	signoff run signoff/edec.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > build/signoff.status
+	signoff run signoff/edec.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > build/signoff.status
 	$(MAKE) -k checks-final check-faults check-fault-xprop check-fault-scan-shift check-fault-latency check-fault-views check-fault-skew
 	test "$$(cat build/signoff.status)" = 0
 

@@ -91,6 +91,76 @@ foreach net [$block getNets] {
   }
 }
 
+# LOCKUP LATCHES AFTER RESET SYNCHRONIZERS
+# The stitch put a lockup latch right after the first stage of the core
+# reset synchronizer, which then drives a second capture of its metastable
+# node (sign-off crossings, reset/rst_n). The latch is taken out and the
+# next flop's scan input hangs on the first stage itself. Shift hold on that
+# path is then repaired with the others below.
+proc reset_port_of {net} {
+  foreach level {0 1 2} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {rst_n rp_rst_n}} {
+        return [$bterm getName]
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+set removed_latches 0
+set removed_names {}
+foreach latch [$block getInsts] {
+  if {![string match lockup_* [$latch getName]]} {
+    continue
+  }
+  set input_net [[$latch findITerm D] getNet]
+  set stage ""
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set stage [$iterm getInst]
+    }
+  }
+  if {$stage eq "" || ![string match SDFH* [[$stage getMaster] getName]] || [reset_port_of [[$stage findITerm D] getNet]] eq ""} {
+    continue
+  }
+  set output_net [[$latch findITerm Q] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $latch} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  utl::info FLW 91 "Lockup latch [$latch getName] after [$stage getName] taken out."
+  lappend removed_names [$latch getName]
+  odb::dbInst_destroy $latch
+  odb::dbNet_destroy $output_net
+  incr removed_latches
+}
+
+# The chain list of the final database leaves those latches out.
+set file [open $build/reports/scan_chains.txt]
+set lines [split [string trimright [read $file] "\n"] "\n"]
+close $file
+set file [open $build/reports/5_3_eco_scan_chains.txt w]
+foreach line $lines {
+  if {[regexp {^lockup (\S+)$} $line -> name] && $name in $removed_names} {
+    continue
+  }
+  puts $file $line
+}
+close $file
+
 # REPAIR
 # Resizing keeps the cell's footprint, so that no cell grows into its
 # neighbours. The scan controls are freed for hold so that the shift paths
@@ -382,6 +452,7 @@ foreach key {setup_wns setup_tns hold_wns hold_tns hold_wns_scan hold_tns_scan s
 }
 puts $report "margins             slew ${slew_margin}% cap ${cap_margin}% hold $hold_margin setup $setup_margin"
 puts $report "clock_buffers       $clock_buffers"
+puts $report "latches_removed     $removed_latches"
 puts $report "cells_added         [llength $new_cells]"
 puts $report "cells_resized       [llength $changed_cells]"
 puts $report "nets_routed         [dict size $touched]"
@@ -392,6 +463,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report_file
 puts [read [open $report_file]]
 
+# The database is kept for inspection whether or not the route is clean.
+write_db $build/5_3_eco_routed.odb
 if {$markers > 0 || $unrouted > 0} {
   utl::error FLW 82 "The router left $markers markers and $unrouted unrouted nets."
 }

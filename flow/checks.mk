@@ -7,16 +7,16 @@ LISTED = python3 scripts/run_check.py
 
 CHECKS_DIR = build/checks
 FAULTS_DIR = $(CHECKS_DIR)/faults
-CHECK_FLOORPLAN_DB ?= build/edec/2_floorplan.odb
-CHECK_GPL_DB ?= build/edec/3_1_gpl.odb
-CHECK_PLACE_DB ?= build/edec/3_place.odb
+CHECK_FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
+CHECK_GPL_DB ?= $(BUILD)/3_1_gpl.odb
+CHECK_PLACE_DB ?= $(BUILD)/3_place.odb
 CHECK_SCAN_DB ?= $(CHECK_GPL_DB)
-CHECK_SCAN_LIST ?= build/edec/reports/scan_chains.txt
-CHECK_FLOORPLAN_REPORT ?= build/edec/reports/floorplan.txt
-CHECK_SYNTH_NETLIST ?= build/edec/1_synth.v
-CHECK_FINAL_NETLIST ?= build/edec/6_final.v
-CHECK_FINAL_DB ?= build/edec/6_final.odb
-CHECK_FINAL_GDS ?= build/edec/6_final.gds
+CHECK_SCAN_LIST ?= $(BUILD)/reports/scan_chains.txt
+CHECK_FLOORPLAN_REPORT ?= $(BUILD)/reports/floorplan.txt
+CHECK_SYNTH_NETLIST ?= $(BUILD)/1_synth.v
+CHECK_FINAL_NETLIST ?= $(BUILD)/6_final.v
+CHECK_FINAL_DB ?= $(BUILD)/6_final.odb
+CHECK_FINAL_GDS ?= $(BUILD)/6_final.gds
 CHECK_KIT ?= build/kit
 
 .PHONY: checks checks-final check-floorplan check-gpl check-placed check-routed check-scan check-withdrawn \
@@ -29,7 +29,7 @@ checks: check-floorplan check-gpl check-scan check-scan-shift check-withdrawn ch
 checks-final: check-routed check-withdrawn-final check-vt-final check-xprop check-latency check-scan-shift-final
 
 check-scan-shift-final:
-	$(MAKE) check-scan-shift CHECK_SCAN_DB=$(CHECK_FINAL_DB) SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_final
+	$(MAKE) check-scan-shift CHECK_SCAN_DB=$(CHECK_FINAL_DB) CHECK_SCAN_LIST=$(FINAL_SCAN_LIST) SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_final
 
 # Six-cycle bound from latent address to blended probability
 check-latency:

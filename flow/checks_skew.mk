@@ -1,7 +1,7 @@
 # REGISTER SKEW
 # Spread of the clk arrival over the domain's flip-flops on the final
 # extraction, clock-gate and macro pins aside.
-CHECK_FINAL_SPEF ?= build/edec/6_final.spef
+CHECK_FINAL_SPEF ?= $(BUILD)/6_final.spef
 SKEW_LIMIT = 60
 SKEW_CHECK = openroad -no_splash -no_init -exit -threads $(THREADS) scripts/check_skew.tcl
 

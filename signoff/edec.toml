@@ -2,14 +2,16 @@ include = "signoff/edec.limits.toml"
 design = "design.json"
 patience = 4
 
-# A stage's database can be judged before routing with -D stage=3_place.
+# A stage's database can be judged before routing with -D stage=3_place,
+# and a kept build folder with -D build=build/NAME.
 [vars]
 stage = "6_final"
+build = "build/edec"
 
 [files]
-synth = "build/edec/1_synth.v"
-odb = "build/edec/$stage.odb"
-gds = "build/edec/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
@@ -106,8 +108,8 @@ reason = "each domain's synchronized reset clears the other half of the handshak
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/edec/views/*.lef"
+built = "$build/views/*.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/edec/views/*.lib"
+built = "$build/views/*.lib"
