@@ -4,9 +4,9 @@ EDEC integration notes
 EDEC is one hard block, ``edec``, in ASAP7, placed at the integrating level
 as a macro with its own power grid up to M9. These notes give what the
 integrating level needs from the hand-off views. The behaviour at the ports
-is in *EDEC interface*. Figures below come from the second route, judged in
-the run record *Whole sign-off run on the routed database*, and will be
-replaced after the final route.
+is in *EDEC interface*. Figures below come from the fourth route, judged in
+the run record *Sign-off runs on the fourth route*, unless a section names
+another run, and will be replaced after the final route.
 
 Hand-off views
 --------------
@@ -77,9 +77,11 @@ A 22 x 22 um square at the northeast corner of the core, from (190.976,
 142.160) to (212.976, 164.160) um, holds no cell and no wire of the block
 on M1 to M7. The SoC places its process and thermal monitor there. The
 abstract leaves M1 to M7 open from the keep-out's southwest corner to the
-north and east die edges (190.976, 142.160 to 215.136, 166.320 um), since
-the layout has no shape on those layers in the 2.16 um margin either, so
-the monitor can be wired in from outside the block on M1 to M7.
+north and east die edges (190.976, 142.160 to 215.136, 166.320 um), so
+that the monitor can be wired in from outside the block on M1 to M7. On
+the fourth route one signal wire of the block (``net13516``) runs through
+that margin, on M2 at y = 164.205 um and on M3 at x = 213.201 um, because
+the routing blockage covers only the core's corner (open item).
 
 The block's M8 mesh and M9 supply straps pass over the keep-out and stay
 obstructed, so the monitor must not use M8 or M9 there.
@@ -87,15 +89,16 @@ obstructed, so the monitor must not use M8 or M9 there.
 Power and IR drop
 -----------------
 
-Power is 109.5 mW at TT on the sign-off workload, of which 86.6 mW is
+Power is 111.7 mW at TT on the sign-off workload, of which 86.6 mW is
 in the SRAM macros. The static drop, from ideal supplies at the 20 M9 pins
-of each net at 0.7 V, is within the limit of 2.5% per rail:
+of each net at 0.7 V, is within the limit of 2.5% per rail (second
+sign-off run on the fourth route):
 
 ====  ==============  =======================  =======================
 rail  drop            worst at                 left to the chip's grid
 ====  ==============  =======================  =======================
-VDD   7.25 mV, 1.04%  context store of lane 2  1.46% (10.2 mV)
-VSS   6.65 mV, 0.95%  context store of lane 2  1.55% (10.8 mV)
+VDD   6.51 mV, 0.93%  context store of lane 2  1.57% (11.0 mV)
+VSS   6.88 mV, 0.98%  context store of lane 2  1.52% (10.6 mV)
 ====  ==============  =======================  =======================
 
 The last column is what remains of the limit for the chip's grid up to
@@ -107,24 +110,27 @@ Clocks
 Both clocks enter on the south edge. ``clk`` (900 MHz) runs the core, with
 19,796 register clock pins and the macros. ``rp_clk`` (200 MHz) runs the
 register port with 86 registers. The two are asynchronous. The insertion
-delays from the clock pin to the registers, as the sign-off run measured
-them with a ``BUFx4_ASAP7_75t_L`` driving each clock pin (about 27 to 31 ps
-of the figures at SS), are:
+delays from the clock pin to the registers on the fourth route are below.
+The means and the port-register spread come from the sign-off run, with a
+``BUFx4_ASAP7_75t_L`` driving each clock pin. The flip-flop range comes
+from the project's skew check on the same extraction, at SS and FF only.
 
-========  ======  ==========  ====  ====  ===============
-clock     corner  min to max  mean  skew  port registers
-========  ======  ==========  ====  ====  ===============
-clk       SS      303 to 387  348   84    30
-clk       TT      230 to 292  263   62    27
-clk       FF      188 to 241  215   53    26
-rp_clk    SS      71 to 74    73    3     2
-rp_clk    TT      54 to 57    55    3     1
-rp_clk    FF      43 to 46    45    3     2
-========  ======  ==========  ====  ====  ===============
+========  ======  ==============  ====  ===============
+clock     corner  min to max      mean  port registers
+========  ======  ==============  ====  ===============
+clk       SS      421 to 537      421   26
+clk       TT      not measured    318   20
+clk       FF      225 to 310      260   20
+rp_clk    SS      not measured    71    2
+rp_clk    TT      not measured    54    2
+rp_clk    FF      not measured    44    2
+========  ======  ==============  ====  ===============
 
 All figures are in ps. The last column is the largest distance of a port
-register (598 on ``clk``, 80 on ``rp_clk``, those that sample or drive a
-port) from the mean. The port budgets in the block's SDC are taken at the
+register (597 on ``clk``, 81 on ``rp_clk``, those that sample or drive a
+port) from the mean. The latest flip-flops on ``clk`` are lane 1's bit
+buffers across wall pair 0, which give 115.8 ps of register skew at SS
+against the project's aim of 60 ps (open). The port budgets in the block's SDC are taken at the
 register nearest the mean arrival, so the integrating level balances its
 clock at the block's clock pins against the mean figures.
 
@@ -181,7 +187,7 @@ bit inverted at ``scan_out``. A lockup latch does not invert and adds no
 shift cycle. Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1 at up
 to 100 MHz on both clocks, and capture keeps ``test_mode`` = 1 with
 ``scan_en`` = 0. In test mode the reset pins act at once and the SRAMs
-are disabled. The views of the second route predate the lockup latches.
+are disabled.
 
 Timing models
 -------------
@@ -201,7 +207,8 @@ The models leave out:
   without the derates has exactly the same arcs;
 * paths inside the block, which sign-off covers at the block's own level.
 
-We compared arcs against the block's sign-off paths. Each arc was put in
+We compared arcs against the block's sign-off paths on the second route.
+The comparison was not repeated on the fourth route's models. Each arc was put in
 the block's own context (its SDC with drivers and budgets), and the slack
 that it gives is set against the sign-off slack of the same port:
 
@@ -237,7 +244,7 @@ The SRAM macros have LEF abstracts and one typical Liberty view, which
 every corner reads with a 10% derate. So the following figures are
 estimates:
 
-* macro power (86.6 mW of the 109.5 mW) and the IR drop that rests on it;
+* macro power (86.6 mW of the 111.7 mW) and the IR drop that rests on it;
 * every path that starts or ends at a macro pin, in the block's sign-off
   and in the models;
 * DRC and LVS, which see the macros as empty cells.
@@ -246,24 +253,20 @@ Open items
 ----------
 
 The block is not signed off. The views and the figures in these notes
-come from the second route, and these items stand open in the sign-off's
+come from the fourth route, and these items stand open in the sign-off's
 pending list for that layout:
 
-* 8 M4 spacing markers where stacked macros meet;
-* hold at -6.0 ps at SS and -4.8 ps at FF on 9 endpoints;
-* clock slew of 69.3 ps at TT on 7 pins, against 60 ps;
-* data slew at FF on 3 pins, at most 1.7 ps over 320 ps;
-* utilization of 68.42% after routing, against 68%;
-* 127,599 instances after routing, against the ceiling of 121,000 of the
-  corrected plan.
+* hold at -3.4 ps at FF on 17 endpoints (met at SS and TT);
+* clock slew of 232.8 ps at TT on 75 pins, against 60 ps, and 115.8 ps
+  of register skew at SS;
+* data slew at SS on 7 pins, at most 37.1 ps over 320 ps;
+* one M3 spacing marker against VSS;
+* the first stage of the core reset synchronizer also drives a lockup
+  latch of scan chain 4;
+* one signal wire (``net13516``) in the die margin of the keep-out corner,
+  on M2 and M3, outside the core but inside the opening of the abstract.
 
-The current flow addresses each of them (a gap between stacked macros, a
-balanced clock tree with lockup latches in the scan chains, and an ECO
-stage on extracted parasitics that also splits the long clock leaves).
-It has been taken to the global route, with 118,686 instances, +4.8 ps of
-setup at SS, +2.4 ps of hold at FF and no overflow, but it has not been
-routed and signed off yet. The register skew check on the final
-extraction has not run on a layout. Beside these, the models lack the
-derates (see Timing models), and the scan chains of the views are those
-of the second route, without lockup latches. All figures here will be
-taken again from the final route.
+The ECO stage repairs the first five on the routed database, but its
+route has not yet finished. The last needs the keep-out's routing
+blockage to reach the die edge. Beside these, the models lack the
+derates (see Timing models).

@@ -383,6 +383,20 @@ the two runs together filled the 47 GB of the machine (it had been given
 the highest out-of-memory score for that case, and the sign-off run
 went on).
 
+After the sign-off run found the first stage of the core reset
+synchronizer driving a lockup latch (``signoff_fourth_route.rst``), the
+stage also takes out every lockup latch whose input comes from a flop
+that samples ``rst_n`` or ``rp_rst_n`` (FLW-0091), hangs the next scan
+input on that flop, and writes a chain list without the latch for the
+final scan-shift simulation. On the fourth route's database, without the
+repair and the route, it found exactly one::
+
+    [INFO FLW-0091] Lockup latch lockup_4_139 after u_core_reset.meta$_DFF_P_ taken out.
+
+A first version that took any flop fed from a port also took out
+``lockup_0_25`` after a parameter-map input register, and was narrowed to
+the reset ports.
+
 Each pass of the router over the routed die therefore takes over an hour
 (7 minutes a tenth of the die) and 21 to 44 GB, whatever the number of
 changed nets. A stage of one to three passes costs 1.5 to 4 hours on this
@@ -409,6 +423,8 @@ Failed or not checked
   database until it does.
 - The cause of the 1,242,558 violations of the first run on the fourth
   route is not known.
+- The latch removal has run only without the repair and the route; its
+  shift hold is left to the repair and the sign-off run.
 - The repair at the end of the routing stage's own session, where the
   router keeps its state, was not tried. It would make the routing stage
   longer than the 5 h 35 min it takes now.

@@ -224,3 +224,48 @@ Area is standard-cell area without taps.
      - 1 (router, M3 spacing against VSS)
      - not recorded
      - ``route_fourth_pass.rst``
+   * - ECO stage on the fourth route, guides of untouched nets cleared
+     - detailed route, stopped in pass 0 at 1,242,558 violations and 44 GB
+     - +5.8 (extracted, before repair)
+     - 0
+     - -3.4 (extracted, before repair)
+     - none
+     - not finished
+     - not recorded
+     - ``eco_stage.rst``
+   * - ECO stage on the fourth route, all guides kept
+     - detailed route, pass 0, ended by the out-of-memory killer beside a sign-off run
+     - +5.8 (extracted, before repair)
+     - 0
+     - -3.4 (extracted, before repair)
+     - none
+     - not finished
+     - not recorded
+     - ``eco_stage.rst``
+   * - sign-off run 1 on the fourth route, final stage on the routed database
+     - sign-off, SIGNOFF FAIL
+     - +5.8
+     - 0
+     - -3.4 (FF)
+     - none
+     - 1 (sign-off routing, M3)
+     - 16,719
+     - ``signoff_fourth_route.rst``
+   * - sign-off run 2 on the fourth route, supply pins of the delay buffers joined
+     - sign-off, stopped after the ir check (0.93% on VDD, 0.98% on VSS)
+     - +5.8
+     - 0
+     - -3.4 (FF)
+     - none
+     - 1 (sign-off routing, M3)
+     - 16,719
+     - ``signoff_fourth_route.rst``
+   * - tree stage trial, trunk repair and leaf split at 50 ps
+     - clock tree, stopped in the timing repair
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - none
+     - not recorded
+     - ``signoff_fourth_route.rst`` (92.3 ps of skew at SS against 52.3 ps, not kept)

@@ -10,30 +10,33 @@ that withdrew the 256x128 shape.
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. It was placed, routed and streamed to
-GDS, and the whole sign-off run on that layout, in modes `func` and
-`shift` at SS, TT and FF, ended in SIGNOFF FAIL with four failing checks:
-hold (-6.0 ps at SS, -4.8 ps at FF on 9 endpoints), clock slew at TT on 7
-pins, data slew at FF on 3 pins, and 8 M4 spacing markers where stacked
-macros meet (`runs/signoff_routed.rst`). Every miss stands in
-`signoff/pending`.
+The design is **not signed off**. The current flow (balanced clock tree,
+scan chains ordered by clock group with lockup latches, a gap between
+stacked macros) was placed, routed in 5 h 35 min and streamed to GDS
+(`runs/route_fourth_pass.rst`). The whole sign-off run on that layout,
+in modes `func` and `shift` at SS, TT and FF, ended in SIGNOFF FAIL, and a
+second run after the supply pins of the tree's delay buffers were joined
+passed the grid and IR checks (`runs/signoff_fourth_route.rst`). Setup,
+DRC, LVS, equivalence, the bench, coverage, mutants, the power grid and
+the IR drop pass. The misses are:
 
-Since that run the flow has changed in three ways, none of them routed
-yet. The walls have a gap between stacked macros, which removes the cause
-of the spacing markers. The scan chains are ordered by clock group with a
-lockup latch where a chain passes from one group to another, and the clock
-tree stage balances the latency of the gated subtrees and ungated leaves.
-At the global route this gives 52.3 ps of register skew at SS (166.5
-before), 1,321 hold buffers (12,180 before), 118,686 instances, +4.8 ps of
-setup at SS, +2.4 ps of hold at FF and no overflow
-(`runs/clock_tree_balance.rst`). An ECO stage on the routed database
-repairs hold, slew and the long clock leaves on extracted parasitics and
-routes the changed nets again. It is part of `make gds`
-(`runs/eco_stage.rst`). The detailed route of this flow took 5 h 35 min on
-the current machine and ended with one router marker, an M3 spacing
-against the power grid (`runs/route_fourth_pass.rst`). The ECO stage, the
-final stage, the views and the sign-off run have not yet run on it, so no
-layout of the current flow has been signed off yet.
+- hold at FF, -3.4 ps on 17 endpoints (met at SS and TT);
+- clock slew at TT, 232.8 ps against 60 ps on 75 clock pins, from leaf
+  nets of lane 1 that cross wall pair 0;
+- data slew at SS, 7 pins over 320 ps, worst 357.1 ps;
+- one M3 spacing marker against the power grid;
+- the first stage of the core reset synchronizer also drives a lockup
+  latch (crossings);
+- one signal wire in the die margin inside the keep-out corner (views
+  check), and 115.8 ps of register skew at SS against the project's aim
+  of 60 ps.
+
+Every miss stands in `signoff/pending` with its cause. The ECO stage,
+which repairs hold, slew, the long clock leaves and the lockup latch on
+the routed database, did not finish its route: each pass of the router
+over the routed die takes over an hour and up to 44 GB
+(`runs/eco_stage.rst`). Until it does, the final stage reads the routed
+database.
 
 The RTL was frozen at commit `5d5b1e7` and changed once since, at
 `987bc21`, because the sign-off rtl check could not read its gated register
@@ -42,31 +45,32 @@ unchanged: die 215.136 x 166.320 um, core 210.816 x 162.000 um.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on the second route of the RTL at
-`987bc21` (`runs/signoff_routed.rst`, figures in `runs/signoff.csv`) unless
-the row names another run.
+Figures are from the sign-off runs on the fourth route at commit
+`d9fa637` (`runs/signoff_fourth_route.rst`, figures in
+`runs/signoff.csv`, worst paths in `runs/signoff_fourth_route_paths.txt`)
+unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 1111 ps, setup | +0.9 ps (extracted) | sign-off, `runs/signoff_routed.rst` |
-| hold | no negative slack at any corner | -6.0 ps at SS (1 endpoint), -4.8 ps at FF (8 endpoints), +0.7 ps at TT (open) | sign-off |
-| register-port clock | 5000 ps | met, +2,021 ps at SS | flow report after extraction, `runs/route_second_pass.rst` |
-| scan shift | 100 MHz | setup met by 5.36 ns at SS; hold as in mode func | sign-off, mode `shift` |
+| core clock at SS | 1111 ps, setup | +5.8 ps (extracted) | sign-off |
+| hold | no negative slack at any corner | -3.4 ps at FF (17 endpoints), +7.3 ps at SS, +2.6 ps at TT (open) | sign-off |
+| register-port clock | 5000 ps | met, +2,010 ps at SS | final stage report |
+| scan shift | 100 MHz | setup met by 4.71 ns at SS; hold as in mode func | sign-off, mode `shift` |
 | throughput, lowest lane | at least 0.95 bins per cycle | 0.9907 (workload, 10,631 cycles) | sign-off bench |
-| withdrawn 256x128 shape | none in netlist or GDS | none in the synthesized and final netlists, the GDS and the kit view | `make checks-final` |
+| withdrawn 256x128 shape | none in netlist or GDS | none in the synthesized and final netlists, the GDS, the views and the kit view | `make checks-final`, views check |
 | latent address to probability | at most 6 cycles | 6 cycles at most in the workload, map-write, register and long/short runs | `make check-latency` |
-| SLVT share | at most 28% of cells | 0.66% (816 of 122,961 cells) | `make checks-final` |
-| outline | 1.3:1, 53% utilization | core 210.816 x 162.000 um, 53.2% at the floorplan, 68.42% after routing (open) | floorplan report, `make checks-final` |
-| keep-out, pin sides, macro orientation, layers | as specified | pass on the routed database; no signal wire above M7 | `make checks-final`, sign-off routing |
-| static IR drop | at most 2.5% per rail | 1.04% on VDD, 0.95% on VSS (estimate: abstract macros) | sign-off ir |
-| DRC and LVS | no error class beyond a stock block's | pass (deck on 75 of 374 windows; macros as black boxes) | sign-off drc, lvs |
-| routing | no marker | 8 markers, M4 spacing at the macro joints (open) | sign-off routing |
-| clock and data slew | Liberty and sign-off limits | 69.3 ps on 7 clock pins at TT, 3 data pins at FF over 320 ps by 1.7 ps at most (open) | sign-off clocks, electrical |
-| register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | not yet measured on a layout; 51.2 ps on the placement estimate and 123.7 ps on the global route's estimate of the current tree | `make check-skew`, `runs/eco_stage.rst` |
-| power | reported | 109.5 mW, of which 86.6 mW in the macros (estimate) | sign-off power |
+| SLVT share | at most 28% of cells | 0.87% (988 of 114,042 cells) | `make checks-final` |
+| outline | 1.3:1, 53% utilization | core 210.816 x 162.000 um, 53.2% at the floorplan, 65.13% after routing | floorplan report, `make checks-final` |
+| keep-out, pin sides, macro orientation, layers | as specified | pass on the routed database except one M2/M3 wire of `net13516` in the die margin of the keep-out corner (open) | `make checks-final`, views check |
+| static IR drop | at most 2.5% per rail | 0.93% on VDD, 0.98% on VSS (estimate: abstract macros) | sign-off run 2, ir |
+| DRC and LVS | no error class beyond a stock block's | pass (macros as black boxes) | sign-off drc, lvs |
+| routing | no marker | 1 marker, M3 spacing against VSS (open) | sign-off routing |
+| clock and data slew | Liberty and sign-off limits | 232.8 ps on 75 clock pins at TT; 7 data pins at SS over 320 ps, worst 357.1 ps (open) | sign-off clocks, electrical |
+| register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | 115.8 ps at SS, 85.3 ps at FF (open); port-register skew 26.3 ps at SS against the 55.6 ps limit | `make check-skew`, sign-off clocks |
+| power | reported | 111.7 mW, of which 86.6 mW in the macros (estimate) | sign-off power |
 | lanes and macros | 4 to 8 lanes, 4 macros a lane | 4 lanes, 16 macros | `runs/trial_synthesis.rst` |
-| placed instances | 48,000 estimated; corrected plan at four lanes: about 110,000 before the clock tree, at most 121,000 routed | 109,029 after global placement, 118,513 after the clock tree (`runs/clock_tree_balance.rst`); 127,599 after the last route, with the tree of that time | `make checks` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; of the four survivors, three are proved to change nothing at the ports and one is argued (test plan in the specification) | sign-off mutants on the current bench |
+| placed instances | 48,000 estimated; corrected plan at four lanes: about 110,000 before the clock tree, at most 121,000 routed | 109,861 after placement, 118,513 after the clock tree, 118,686 routed | `make checks` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; of the four survivors, three are proved to change nothing at the ports and one is argued (test plan in the specification) | sign-off mutants |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off coverage |
 
 The requirements estimated about 48,000 placed instances. The design as
@@ -100,9 +104,9 @@ which is the project's sign-off and is not part of this repository.
 
     make test          # what CI runs: functional sign-off checks, flow through global placement, own checks
     make place         # synthesis, floorplan and placement into build/edec/
-    make gds           # clock tree, routing, ECO repair, final database and GDS
+    make gds           # clock tree, routing, final database and GDS (ECO=yes puts the ECO stage in)
     make views         # hand-off views in build/edec/views (doc/integration.rst); LEF and Liberty are also committed in views/
-    make eco           # ECO repair on the routed database
+    make eco           # ECO repair on the routed database (ECO_ROUTE_END_ITER bounds the router)
     make signoff       # rebuild to GDS, the whole sign-off run and the project's own checks
 
 The test command is `make test`; `.ci/run` installs what it needs and calls
