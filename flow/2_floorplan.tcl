@@ -321,9 +321,14 @@ foreach lane $lanes {
 # The SoC's process and thermal monitor sits over the northeast corner on M1 to M7.
 set keepout_box [list [expr {$core_right - $keepout}] [expr {$core_top - $keepout}] $core_right $core_top]
 create_blockage -region $keepout_box
+
+# The routing blockage runs on to the die edges, because the abstract leaves
+# the corner open up to them and the router otherwise uses the margin (one
+# wire on M2 and M3 on the fourth route).
+set keepout_route_box [list {*}[lrange $keepout_box 0 1] $die_width $die_height]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        {*}[lmap value $keepout_box {um $value}]
+        {*}[lmap value $keepout_route_box {um $value}]
 }
 
 # ROWS AND TAPS

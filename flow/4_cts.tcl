@@ -92,6 +92,10 @@ estimate_parasitics -placement
 report_clock_groups $block clk $build/reports/4_cts_clock_built.txt
 set delay_buffers [balance_clock_latency $block clk BUFx4_ASAP7_75t_L 10.0 10 60.0]
 utl::info FLW 65 "Inserted $delay_buffers clock delay buffers."
+
+# The supply pins are joined before the buffers are marked do-not-touch,
+# since global_connect skips such cells (ODB-0383).
+global_connect
 foreach inst [$block getInsts] {
   if {[string match clock_delay_* [$inst getName]]} {
     $inst setDoNotTouch 1

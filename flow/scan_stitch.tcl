@@ -228,13 +228,31 @@ proc order_slice {flops column_width} {
 
 # Flops of one clock group (one clock gate's subtree, or the ungated tree)
 # follow each other in a chain, in the order of the slice, so that the
-# chain changes group as seldom as it can.
-proc order_by_group {order group_of} {
+# chain changes group as seldom as it can. Synchronizer first stages lead
+# their group's run, because a lockup latch after one of them would load
+# the metastable node with a second capture.
+proc order_by_group {order group_of crossing_set} {
     set members [dict create]
     foreach name $order {
         dict lappend members [dict get $group_of $name] $name
     }
-    return [concat {*}[dict values $members]]
+    set result {}
+    dict for {group names} $members {
+        set first {}
+        set rest {}
+        foreach name $names {
+            if {[dict exists $crossing_set $name]} {
+                lappend first $name
+            } else {
+                lappend rest $name
+            }
+        }
+        if {[llength $rest] == 0} {
+            utl::warn FLW 101 "Clock group $group holds only synchronizer stages, so a lockup latch follows one of them."
+        }
+        lappend result {*}$first {*}$rest
+    }
+    return $result
 }
 
 proc scan_stitch {domain groups chains_per_clock max_length crossing report_file} {
@@ -266,7 +284,7 @@ proc scan_stitch {domain groups chains_per_clock max_length crossing report_file
             if {[llength $slice] > $max_length} {
                 utl::warn FLW 34 "A $clock chain holds [llength $slice] flops, over $max_length."
             }
-            set order [order_by_group [lmap flop [order_slice $slice 3.0] {lindex $flop 0}] $group_of]
+            set order [order_by_group [lmap flop [order_slice $slice 3.0] {lindex $flop 0}] $group_of $crossing_set]
             # Move the last flop that is not a crossing to the end of the chain.
             for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
                 if {![dict exists $crossing_set [lindex $order $last]]} {

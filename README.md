@@ -38,6 +38,13 @@ over the routed die takes over an hour and up to 44 GB
 (`runs/eco_stage.rst`). Until it does, the final stage reads the routed
 database.
 
+Three causes found by these runs are fixed in the flow for the next build,
+which has not run beyond global placement: the keep-out's routing
+blockage reaches the die edges, synchronizer first stages lead their
+clock group in the scan order, and the tree stage joins the supply pins
+of its delay buffers. The long clock leaves of lane 1 are not yet fixed
+at their cause (lane 1's logic on both sides of wall pair 0).
+
 The RTL was frozen at commit `5d5b1e7` and changed once since, at
 `987bc21`, because the sign-off rtl check could not read its gated register
 arrays (`runs/signoff_placed.rst`). The outline that the 53% rule gives is
@@ -45,8 +52,9 @@ unchanged: die 215.136 x 166.320 um, core 210.816 x 162.000 um.
 
 ## Targets and results
 
-Figures are from the sign-off runs on the fourth route at commit
-`d9fa637` (`runs/signoff_fourth_route.rst`, figures in
+Figures are from the sign-off runs on the fourth route, run 1 at commit
+`8f160ee` and run 2 with the final stage of `dac49b5`
+(`runs/signoff_fourth_route.rst`, figures in
 `runs/signoff.csv`, worst paths in `runs/signoff_fourth_route_paths.txt`)
 unless the row names another run.
 
