@@ -269,3 +269,12 @@ Area is standard-cell area without taps.
      - none
      - not recorded
      - ``signoff_fourth_route.rst`` (92.3 ps of skew at SS against 52.3 ps, not kept)
+   * - floorplan and global placement with the keep-out, scan-order and tree-supply fixes (scratch folder)
+     - global placement
+     - not recorded
+     - not recorded
+     - not judged
+     - not run
+     - none
+     - not recorded
+     - ``signoff_fourth_route.rst`` (floorplan and scan checks pass)

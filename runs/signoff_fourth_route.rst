@@ -149,23 +149,26 @@ The ECO stage's repair found the same two nets.
 *Grid and IR.* ``global_connect`` skips do-not-touch cells (ODB-0383), and
 the tree stage marks its 916 delay buffers do-not-touch before any later
 stage joins their supply pins. The final stage now lifts the flag for the
-connection (run 2). The tree stage should join them before it sets the
-flag, which takes effect at the next build from the tree stage.
+connection (run 2). The tree stage now joins them before it sets the
+flag (``8f248f2``), which takes effect at the next build.
 
 *Crossings.* The scan order changed clock group right after
 ``u_core_reset.meta``, so the lockup latch between the groups takes its
 input from the synchronizer's first stage. The ECO stage now takes such a
 latch out and hangs the next scan input on the first stage, as the
 sign-off check accepts for the other synchronizers. The stitch script
-should put synchronizer first stages at the head of their group, which
-takes effect at the next build from global placement.
+now puts synchronizer first stages at the head of their group
+(``8f248f2``). Global placement rebuilt in a scratch folder with it puts
+``u_core_reset.meta`` first in chain 4 with no latch after it, and the scan
+check passes its 109 items.
 
 *Keep-out.* Net ``net13516`` runs on M2 along y = 164.205 um, 0.045 um
 above the core, and down M3 at x = 213.201 um, 0.225 um east of the core,
 through the northeast corner. The routing blockage of the keep-out covers
 the core's corner only, and the abstract opens the corner up to the die
-edge, so the views check found the wire in the opening. The blockage must
-reach the die edge, which the floorplan stage does not yet do.
+edge, so the views check found the wire in the opening. The floorplan
+stage now runs the blockage on to the die edges (``8f248f2``), and its
+check passes on the rebuilt floorplan; no route has been made with it.
 
 Not run or not checked
 ----------------------
