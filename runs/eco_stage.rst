@@ -397,6 +397,19 @@ A first version that took any flop fed from a port also took out
 ``lockup_0_25`` after a parameter-map input register, and was narrowed to
 the reset ports.
 
+A third run, alone on the machine after the sign-off run was stopped,
+kept every guide, took out the lockup latch, and was bounded to one
+router pass (``ECO_ROUTE_END_ITER=1``). The repair added 143 cells and
+left 289 nets to route. The router's first pass then met the same wall as
+the first run, so clearing the guides was not its cause::
+
+    [INFO FLW-0081] 143 cells added, 0 resized, 289 nets to route, 146 wires removed.
+        Completing 10% with 0 violations.
+        Completing 20% with 0 violations.
+        Completing 30% with 1242509 violations.
+
+ECO3_RESULT
+
 Each pass of the router over the routed die therefore takes over an hour
 (7 minutes a tenth of the die) and 21 to 44 GB, whatever the number of
 changed nets. A stage of one to three passes costs 1.5 to 4 hours on this

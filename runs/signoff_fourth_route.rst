@@ -94,7 +94,9 @@ floorplan and scan, routed     pass, 46 items; utilization 65.13% (allowed 52 to
 withdrawn shape                pass in both netlists, the GDS and the kit view
 SLVT share                     pass, 0.87% (988 of 114,042 cells)
 four-state simulation          pass, and fails as it must without a reset
-latency                        pass
+latency                        **did not run**: the Verilator build of the bench
+                               hit the check's 900 s time-out, in the sign-off run
+                               and twice more beside the ECO stage
 scan shift, routed             pass
 views                          **fail**: 1 M3 wire inside the keep-out opening of the
                                abstract (below)
@@ -174,6 +176,9 @@ Not run or not checked
 ----------------------
 
 - The ECO stage, so none of its repairs are in this layout.
+- The latency check (above). The bench's own assertion on the six-cycle
+  bound held in all 16 bench runs of run 1, on the same RTL as the last
+  passing latency check.
 - The M3 marker was not looked at beyond its position, beside an M2-to-M5
   supply via stack.
 - Paths through the macros rest on their typical-only abstract timing
