@@ -80,6 +80,10 @@ check-faults:
 	$(OPENROAD_PYTHON) tests/faults/damage_floorplan.py $(FAULTS_DIR)/east_strip.odb east_strip
 	$(EXPECT_FAILURE) $(FAULTS_DIR)/east_strip.log "east strip" \
 	  $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS_DIR)/east_strip.odb --report $(CHECK_FLOORPLAN_REPORT)
+	cp $(CHECK_FLOORPLAN_DB) $(FAULTS_DIR)/keepout_core.odb
+	$(OPENROAD_PYTHON) tests/faults/damage_floorplan.py $(FAULTS_DIR)/keepout_core.odb keepout_core
+	$(EXPECT_FAILURE) $(FAULTS_DIR)/keepout_core.log "keep-out margin" \
+	  $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FAULTS_DIR)/keepout_core.odb --report $(CHECK_FLOORPLAN_REPORT)
 	cp $(CHECK_FLOORPLAN_DB) $(FAULTS_DIR)/macro_r90.odb
 	$(OPENROAD_PYTHON) tests/faults/damage_floorplan.py $(FAULTS_DIR)/macro_r90.odb macro_r90
 	$(EXPECT_FAILURE) $(FAULTS_DIR)/macro_r90.log "macro orientation" \

@@ -164,6 +164,14 @@ def main():
                if not any(q.contains(box, keepout, GRID_SLACK_UM) for box in obstructions.get(layer, []))]
     report.item(not missing, "keep-out routing",
                 f"routing blockage missing on {' '.join(missing)}" if missing else f"{KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]} blocked")
+    # The abstract leaves the corner open up to the die edges, so the
+    # routing blockage must cover the margin beyond the core as well.
+    corner = (keepout[0], keepout[1], die[2], die[3])
+    open_margin = [layer for layer in KEEPOUT_LAYERS
+                   if not any(q.contains(box, corner, GRID_SLACK_UM) for box in obstructions.get(layer, []))]
+    report.item(not open_margin, "keep-out margin",
+                f"routing blockage stops at the core on {' '.join(open_margin)}" if open_margin
+                else f"blocked up to the die corner ({corner[2]:.2f} {corner[3]:.2f})")
     # Global placement is not legal yet, so there only the fixed instances count.
     inside = [inst for inst in instances if inst.isPlaced() and q.overlap(keepout, q.box_um(block, inst.getBBox())) > 0]
     movable = {inst.getId() for inst in inside if not inst.isFixed()} if args.stage == "global" else set()

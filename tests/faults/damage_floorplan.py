@@ -1,4 +1,5 @@
-# Deliberate test bug: a 22 um east strip (east_strip) or a map bank turned R90 (macro_r90).
+# Deliberate test bug: a 22 um east strip (east_strip), a map bank turned R90 (macro_r90)
+# or a keep-out routing blockage that stops at the core (keepout_core).
 import sys
 
 import odb
@@ -30,6 +31,15 @@ def main():
         bank.setPlacementStatus("PLACED")
         bank.setOrient("R90")
         bank.setPlacementStatus(status)
+    elif fault == "keepout_core":
+        core = block.getCoreArea()
+        for obstruction in list(block.getObstructions()):
+            box = obstruction.getBBox()
+            if box.xMax() > core.xMax() and box.yMax() > core.yMax():
+                layer = box.getTechLayer()
+                x_min, y_min = box.xMin(), box.yMin()
+                odb.dbObstruction_destroy(obstruction)
+                odb.dbObstruction_create(block, layer, x_min, y_min, core.xMax(), core.yMax())
     else:
         raise SystemExit(f"unknown fault {fault}")
 
