@@ -408,7 +408,18 @@ the first run, so clearing the guides was not its cause::
         Completing 20% with 0 violations.
         Completing 30% with 1242509 violations.
 
-ECO3_RESULT
+The count rose to 1,986,120 at 60% of the die, after 60 minutes of the
+pass, with 45 GB of the machine's 47 GB in use. The marker report of the
+pass was not reached before the session's landing time, so where the
+violations lie and what rule they break is still unknown. The warnings
+that the router printed name a few nets (``net13653``, ``net15156``,
+``net15182``) with markers on M2 and M3 in the west and middle strips,
+which does not point at one region. A fresh session that loads the routed
+database and routes a handful of nets therefore costs more than the
+original route, and the stage cannot be used in this form. The next step
+is to read the marker report of a pass that ends (on an idle machine), or
+to move the repair into the routing stage's own session, where the router
+keeps its state and routes only the changed nets.
 
 Each pass of the router over the routed die therefore takes over an hour
 (7 minutes a tenth of the die) and 21 to 44 GB, whatever the number of
