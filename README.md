@@ -34,7 +34,8 @@ the IR drop pass. The misses are:
 Every miss stands in `signoff/pending` with its cause. The ECO stage,
 which repairs hold, slew, the long clock leaves and the lockup latch on
 the routed database, did not finish its route: each pass of the router
-over the routed die takes over an hour and up to 44 GB
+over the routed die takes over an hour and up to 45 GB, and the first pass
+met about two million violations whose cause is not yet known
 (`runs/eco_stage.rst`). Until it does, the final stage reads the routed
 database.
 
