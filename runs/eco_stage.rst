@@ -408,18 +408,28 @@ the first run, so clearing the guides was not its cause::
         Completing 20% with 0 violations.
         Completing 30% with 1242509 violations.
 
-The count rose to 1,986,120 at 60% of the die, after 60 minutes of the
-pass, with 45 GB of the machine's 47 GB in use. The marker report of the
-pass was not reached before the session's landing time, so where the
-violations lie and what rule they break is still unknown. The warnings
-that the router printed name a few nets (``net13653``, ``net15156``,
-``net15182``) with markers on M2 and M3 in the west and middle strips,
-which does not point at one region. A fresh session that loads the routed
-database and routes a handful of nets therefore costs more than the
-original route, and the stage cannot be used in this form. The next step
-is to read the marker report of a pass that ends (on an idle machine), or
-to move the repair into the routing stage's own session, where the router
-keeps its state and routes only the changed nets.
+The count rose to 1,986,120 at 60% of the die and ended the pass at
+3,161,906 after 1 h 40 min, with 45 GB of the machine's 47 GB in use. The
+router's connectivity check after the pass then reported 16,717 nets
+with a pin that their wires do not reach and 15,930 connectivity breaks,
+on nets that the repair never touched (``_000000_``, ``rp_wdata[12]``),
+and the run ended there without a database::
+
+        Completing 100% with 3161906 violations.
+    Error: net19889 2 pin not visited #guides = 9
+    Error: checkConnectivity break, net _000000_
+
+So a router in a new session does not take the kept wires of about
+16,000 nets as joined to their pins, and the millions of violations
+follow from that, whatever the guides. It matches the 5,031 broken nets of
+the first try on the second route. Why the wires read back from the
+database do not reach the pins (access points chosen again by
+``pin_access``, or wire ends that the database does not keep) was not
+found. The stage cannot be used in this form. The next attempts are to
+leave out ``pin_access`` and ``-no_pin_access`` so that the router takes
+the access points saved with the route, or to move the repair into the
+routing stage's own session, where the router keeps its state and routes
+only the changed nets.
 
 Each pass of the router over the routed die therefore takes over an hour
 (7 minutes a tenth of the die) and 21 to 44 GB, whatever the number of

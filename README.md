@@ -34,9 +34,10 @@ the IR drop pass. The misses are:
 Every miss stands in `signoff/pending` with its cause. The ECO stage,
 which repairs hold, slew, the long clock leaves and the lockup latch on
 the routed database, did not finish its route: each pass of the router
-over the routed die takes over an hour and up to 45 GB, and the first pass
-met about two million violations whose cause is not yet known
-(`runs/eco_stage.rst`). Until it does, the final stage reads the routed
+over the routed die takes over an hour and up to 45 GB, and in a new
+session the router does not take the kept wires of about 16,000 nets as
+joined to their pins (3.2 million violations after one pass,
+`runs/eco_stage.rst`). Until it does, the final stage reads the routed
 database.
 
 Three causes found by these runs are fixed in the flow for the next build,
