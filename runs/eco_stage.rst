@@ -455,8 +455,9 @@ Failed or not checked
   ``5_3_eco.odb`` exists. The route, the fill, the marker count and every
   figure after the route are unmeasured. ``make final`` reads the routed
   database until it does.
-- The cause of the 1,242,558 violations of the first run on the fourth
-  route is not known.
+- Why the router in a new session finds about 16,000 kept nets with a
+  pin that their wires do not reach (third run on the fourth route) is
+  not known.
 - The latch removal has run only without the repair and the route; its
   shift hold is left to the repair and the sign-off run.
 - The repair at the end of the routing stage's own session, where the
