@@ -23,8 +23,12 @@ global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $build/reports/5_1_grt_congestion.rpt
 
 # REPAIR ON ROUTED PARASITICS
+# On the fourth route, pins that this estimate passed read up to 11.6% over
+# the slew limit after extraction, and hold fell 2.6 ps in the legalization
+# below and 5.8 ps more from this estimate to extraction. The margins cover
+# both.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_design.rpt
@@ -32,7 +36,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_con
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold buffers landed on setup-critical paths in the first pass (-36.7 ps

@@ -9,12 +9,13 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# A pass over the whole block takes 20 to 45 minutes at this size, so the
-# router stops after five passes and the violations left are reported and
-# repaired in a later stage. The marker report is written after every pass.
+# The first three passes over the whole block take 60 to 90 minutes each.
+# Later passes touch only the markers left and take minutes, so the router
+# may run to eight passes. The fourth route ended its fifth pass with one
+# marker. The marker report is written after every pass.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_args [list \
-  -droute_end_iter 5 \
+  -droute_end_iter 8 \
   -output_drc $build/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 1 \
   -save_guide_updates \

@@ -42,7 +42,8 @@ proc load_design {source} {
 
   # Small cells stay barred as in the platform, except the HB delay cells
   # that hold repair needs beside the macros. Only rising-edge flops with a
-  # scan twin may be resized, and clock gates come from the RTL alone.
+  # scan twin may be resized, and clock gates come from the RTL or are copies
+  # of its gates.
   set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4* */DFFL* */DFFASRHQN* */SDFL* */DHL* */DLL*}]
   unset_dont_use [get_lib_cells */HB*]
 }
