@@ -81,8 +81,9 @@ detailed_placement
 
 # LATENCY BALANCE
 # The gated subtrees come out of the tree builder up to 120 ps apart, and
-# the ungated leaves spread over 170 ps. Buffers in front of the early clock
-# gates and leaves bring every group to the latest one. The macros are
+# the ungated leaves spread over 170 ps. The latest gates move to earlier
+# nets first. Buffers in front of the early clock gates and leaves then
+# bring every group to the target. The macros are
 # clocked 60 ps ahead of the registers, which the setup budget of a stage
 # ending on macro pins allows, so that their inputs meet the 55 ps hold
 # with few buffers.
@@ -90,6 +91,9 @@ set ::clock_tree_built 1
 read_sdc_mode func
 estimate_parasitics -placement
 report_clock_groups $block clk $build/reports/4_cts_clock_built.txt
+set moved [advance_late_gates $block clk 20.0 25.0]
+utl::info FLW 67 "Moved $moved late clock gates to earlier nets."
+detailed_placement
 set delay_buffers [balance_clock_latency $block clk BUFx4_ASAP7_75t_L 10.0 10 60.0]
 utl::info FLW 65 "Inserted $delay_buffers clock delay buffers."
 

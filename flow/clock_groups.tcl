@@ -166,8 +166,10 @@ proc median_latency {registers} {
 
 # LATENCY BALANCE
 # The tree builder balances the gated subtrees against the ungated leaves
-# only coarsely. The target is the latest median latency at SS over all
-# entries after the tree. Each round puts one buffer in front of every entry
+# only coarsely. The target is the 99th percentile of the entries' median
+# latencies at SS after the tree, so that the few latest entries (a gate
+# copy beside the keep-out, say) do not cost a buffer in front of every
+# other entry. Each round puts one buffer in front of every entry
 # whose median lies more than the tolerance below the target, and the next
 # round judges the new timing. Macro clock pins aim at the target less the
 # macro advance. Returns the number of buffers inserted.
@@ -179,12 +181,13 @@ proc balance_clock_latency {block clock_port buffer_cell tolerance rounds macro_
     set entries [clock_entries $block $clock_port]
     set medians [lmap entry $entries {median_latency [lindex $entry 2]}]
     if {$target eq ""} {
-      set target 0.0
+      set register_medians {}
       foreach entry $entries median $medians {
         if {[lindex $entry 0] ne "macro"} {
-          set target [expr {max($target, $median)}]
+          lappend register_medians $median
         }
       }
+      set target [percentile [lsort -real $register_medians] 0.99]
     }
     set added 0
     set spread {}
@@ -221,4 +224,91 @@ proc balance_clock_latency {block clock_port buffer_cell tolerance rounds macro_
     detailed_placement
   }
   return $inserted
+}
+
+# LATE GATES
+# The tree builder delays some clock gates for subtrees that it takes to be
+# short, and leaves others far from their leaf buffer. A gate whose registers
+# come out more than the tolerance after the typical gate is moved to the
+# ungated leaf whose buffer is nearest, where that leaf is earlier than its
+# present clock pin and its buffer is within reach, so that the leaf's own
+# registers see little more load. With no such leaf, a gate behind the tree
+# builder's delay buffers is taken to the net ahead of them. The latency
+# balance then has a lower target.
+proc delay_chain_input {net} {
+  set start $net
+  while {[string match delaynet_* [$net getName]]} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$source eq "" || $source eq "NULL" || [$source getNet] eq "NULL"} {
+      break
+    }
+    set net [$source getNet]
+  }
+  if {$net eq $start} {
+    return ""
+  }
+  return $net
+}
+
+proc advance_late_gates {block clock_port tolerance reach} {
+  set reach [ord::microns_to_dbu $reach]
+  estimate_parasitics -placement
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_$clock_port [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend leaves [list $net $x $y [get_property [iterm_pin $iterm] arrival_max_rise]]
+      }
+    }
+  }
+  set gates {}
+  foreach entry [clock_entries $block $clock_port] {
+    if {[lindex $entry 0] eq "gate"} {
+      lappend gates [list [lindex $entry 1 0] [median_latency [lindex $entry 2]]]
+    }
+  }
+  set typical [percentile [lsort -real [lmap gate $gates {lindex $gate 1}]] 0.5]
+  set moved 0
+  foreach gate $gates {
+    lassign $gate pin median
+    if {$median <= $typical + $tolerance} {
+      continue
+    }
+    set arrival [get_property [iterm_pin $pin] arrival_max_rise]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net x y leaf_arrival
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $reach || $leaf_arrival >= $arrival - $tolerance} {
+        continue
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best [delay_chain_input [$pin getNet]]
+      set best_distance 0
+    }
+    if {$best eq "" || $best eq [$pin getNet]} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $best
+    incr moved
+    utl::info FLW 66 "[[$pin getInst] getName] moved to [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away; its registers were [format %.1f [expr {$median - $typical}]] ps after the typical gate."
+  }
+  return $moved
 }
