@@ -178,7 +178,9 @@ Not run or not checked
 - The ECO stage, so none of its repairs are in this layout.
 - The latency check (above). The bench's own assertion on the six-cycle
   bound held in all 16 bench runs of run 1, on the same RTL as the last
-  passing latency check.
+  passing latency check. The check was run alone on the next day, at
+  ``bb4c34b`` with the same RTL, and passed: the longest latency was
+  6 cycles in each of its four runs, after a bench build of 13 minutes.
 - The M3 marker was not looked at beyond its position, beside an M2-to-M5
   supply via stack.
 - Paths through the macros rest on their typical-only abstract timing

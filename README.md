@@ -68,7 +68,7 @@ unless the row names another run.
 | scan shift | 100 MHz | setup met by 4.71 ns at SS; hold as in mode func | sign-off, mode `shift` |
 | throughput, lowest lane | at least 0.95 bins per cycle | 0.9907 (workload, 10,631 cycles) | sign-off bench |
 | withdrawn 256x128 shape | none in netlist or GDS | none in the synthesized and final netlists, the GDS, the views and the kit view | `make checks-final`, views check |
-| latent address to probability | at most 6 cycles | 6 cycles at most in the workload, map-write, register and long/short runs at the last passing run of the check (same RTL); on the fourth route the check did not run, its bench build hit the 900 s time-out under load | `make check-latency` |
+| latent address to probability | at most 6 cycles | 6 cycles at most in the workload, map-write, register and long/short runs (`make check-latency` at `bb4c34b`, run alone after its bench build had hit the 900 s time-out under load in the fourth route's sign-off) | `make check-latency` |
 | SLVT share | at most 28% of cells | 0.87% (988 of 114,042 cells) | `make checks-final` |
 | outline | 1.3:1, 53% utilization | core 210.816 x 162.000 um, 53.2% at the floorplan, 65.13% after routing | floorplan report, `make checks-final` |
 | keep-out, pin sides, macro orientation, layers | as specified | pass on the routed database except one M2/M3 wire of `net13516` in the die margin of the keep-out corner (open) | `make checks-final`, views check |
