@@ -329,7 +329,17 @@ Clock tree and routing
 Both clocks enter on the south edge. The tree uses LVT buffers only
 (``BUFx4``, ``BUFx8`` and ``BUFx12`` with a ``BUFx24`` root), like the
 flip-flops, and its wires are estimated and routed on M4 to M7. The 175
-clock gates hang on the root tree, and each drives a subtree of its own.
+clock gates of the RTL hang on the root tree, and each drives a subtree of
+its own. A gate whose flops were placed on both sides of a wall pair gets a
+copy in the far strip after global placement, with the same clock, enable
+and scan-enable nets, so that no leaf wire crosses the macros. The copies
+are clock groups of their own in the scan order.
+
+After the tree is built, the latency of every gated subtree and every
+ungated leaf is brought to one target at SS. A gate that comes out more
+than 20 ps late first moves to a nearby earlier leaf. Buffers in front of
+the early entries then bring them to the 99th percentile of all entries,
+and the macro clock pins 60 ps ahead of it.
 
 The macros' clock pins are taken off the clock net before the tree is
 built and joined afterwards to the nearest ungated leaf of the register

@@ -40,12 +40,15 @@ joined to their pins (3.2 million violations after one pass,
 `runs/eco_stage.rst`). Until it does, the final stage reads the routed
 database.
 
-Three causes found by these runs are fixed in the flow for the next build,
-which has not run beyond global placement: the keep-out's routing
-blockage reaches the die edges, synchronizer first stages lead their
-clock group in the scan order, and the tree stage joins the supply pins
-of its delay buffers. The long clock leaves of lane 1 are not yet fixed
-at their cause (lane 1's logic on both sides of wall pair 0).
+Four causes found by these runs are fixed in the flow for the next build,
+which has been taken through the global route but not yet routed in
+detail: the keep-out's routing blockage reaches the die edges,
+synchronizer first stages lead their clock group in the scan order, the
+tree stage joins the supply pins of its delay buffers, and a clock gate
+whose flops lie on both sides of a wall pair gets a copy in the far strip,
+so that no clock leaf crosses the macros (`runs/clock_gate_split.rst`).
+The global route's repair now keeps the slew and hold margins that the
+fourth route's extraction called for.
 
 The RTL was frozen at commit `5d5b1e7` and changed once since, at
 `987bc21`, because the sign-off rtl check could not read its gated register
