@@ -278,3 +278,21 @@ Area is standard-cell area without taps.
      - none
      - not recorded
      - ``signoff_fourth_route.rst`` (floorplan and scan checks pass)
+   * - fifth build, run A: clock gates split by strip, balance to the latest entry
+     - global route
+     - -17.8 (global route)
+     - -106.1
+     - +9.7 (FF, global route)
+     - none
+     - not routed
+     - not recorded
+     - ``clock_gate_split.rst`` (122,105 instances, over the ceiling; not kept)
+   * - fifth build, run B: late gates moved, balance to the 99th percentile
+     - global route
+     - -5.8 (global route)
+     - -5.8
+     - +8.2 (FF, global route)
+     - none
+     - not routed
+     - not recorded
+     - ``clock_gate_split.rst``

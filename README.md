@@ -48,7 +48,10 @@ tree stage joins the supply pins of its delay buffers, and a clock gate
 whose flops lie on both sides of a wall pair gets a copy in the far strip,
 so that no clock leaf crosses the macros (`runs/clock_gate_split.rst`).
 The global route's repair now keeps the slew and hold margins that the
-fourth route's extraction called for.
+fourth route's extraction called for. At the global route of that build
+(commit `bb4c34b`) register skew at the tree stage is 41.9 ps at SS, the
+block has 119,096 instances and no overflow, hold is +8.2 ps at FF, and
+setup is -5.8 ps on one ring endpoint of lane 0.
 
 The RTL was frozen at commit `5d5b1e7` and changed once since, at
 `987bc21`, because the sign-off rtl check could not read its gated register
