@@ -438,6 +438,32 @@ machine and cannot run beside another large job. Until a run ends with
 no marker and no open net, ``make final`` reads the routed database and
 the ECO stage stays out of the chain (``ECO=yes`` puts it back).
 
+Control on a small design
+-------------------------
+
+To tell a fault of the router from one of this block's database, the
+same sequence ran on the platform's own small example (``gcd``, routed by
+the installed flow scripts into a scratch folder, two threads). A new
+session read the routed database, took out the fillers, put a
+``BUFx2`` in front of one load of each of 20 nets, legalised, removed the
+wires of the 40 nets so changed and ran the incremental global route and
+three router passes. Both forms of the stage's route ended clean, the
+one with ``pin_access`` and ``-no_pin_access`` and the one with the
+router's own pin access::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0195] Start 3rd guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+A third run on a database routed with ``-save_guide_updates``, as this
+block's route stage does, also ended with no marker, and none of the
+three printed a connectivity error. So a router in a new session can
+join kept wires, and the 16,717 broken nets of the third run on the
+fourth route come from something in this block's database that the small
+design does not have. What that is was not found. The small design fits
+in few routing tiles, so a fault at the edges of the router's tiles
+would not show there.
+
 Checks of the stage itself
 --------------------------
 
