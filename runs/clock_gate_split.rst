@@ -90,10 +90,9 @@ stage's clock wire model, moved 18 gates and gave::
 
 The tree stage of run B reproduced the trial to the tenth of a ps. Its
 hold repair at FF found 4,554 endpoints (-66.5 ps at worst) and inserted
-3,521 hold buffers, against 1,165 on the fourth route, for the same 1.5%
-of area, so the count is over the 3,000 that the closure plan aimed at.
-Why the repair chose three times as many cells for the same area was not
-analysed. The stage ended at 118,411 instances, +9.8 ps of setup at SS
+3,521 hold buffers, for 1.5% of area, so the count is over the 3,000
+that the closure plan aimed at (the fourth route's tree stage had as
+many, see "Hold buffers counted" below). The stage ended at 118,411 instances, +9.8 ps of setup at SS
 and +7.5 ps of hold::
 
     [INFO FLW-0067] Moved 18 late clock gates to earlier nets.
@@ -151,10 +150,14 @@ Figures
      - 1,165
      - 67
      - 3,521
-   * - hold buffers at the global route
+   * - hold buffers at the global route (RSZ-0032)
      - 156
      - 436
      - 672
+   * - hold buffer cells in the global route's database
+     - 3,750
+     - not counted
+     - 4,193
    * - instances after the global route
      - 118,686
      - 122,105
@@ -183,3 +186,51 @@ Not checked
   through the stage reports.
 * The -5.8 ps ring path and the capture clock of lane 0's ring on the
   global route's parasitics were not traced further.
+
+Hold buffers counted
+--------------------
+
+The repair's own count (RSZ-0032) is the number of insertion points, not
+of cells, where a point can take a chain. We counted the cells named
+``hold*`` in the databases instead, and sorted each by the pin that its
+chain ends on (one inverter passed through). The tree stage's databases
+hold 3,594 such cells on the fourth route (367 um2) and 3,521 on run B
+(359 um2), so the 1,165 of the fourth route's log, and the 1,321 at its
+global route that ``clock_tree_balance.rst`` gives, understate the cells
+by about a factor of three. Neither build met the aim of fewer than
+3,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers at the global route, by where the chain ends
+     - fourth route
+     - run B
+   * - scan input of the next flip-flop (shift paths)
+     - 922
+     - 963
+   * - data input of a flip-flop, directly or through one inverter
+     - 711
+     - 816
+   * - macro input
+     - 465
+     - 482
+   * - from an input port (minimum input delay 0)
+     - 448
+     - 458
+   * - through other logic
+     - 1,204
+     - 1,474
+   * - total
+     - 3,750
+     - 4,193
+
+Run B's 443 more cells come from the global route's repair, whose hold
+margin went from 0 to 10 ps (672 against 156 at that stage). The input
+ports' share follows from their zero minimum input delay, and the macro
+inputs' from the macros' 55 ps hold. The shift and flip-flop classes are
+short paths between flip-flops of one clock group, whose leaves still
+differ by up to the group's skew. Nothing was changed for this count. A
+lower hold margin at the global route would cost the 8.4 ps that hold
+lost from the repair to sign-off on the fourth route (above).
+

@@ -98,9 +98,11 @@ same report script on its tree database, after its hold repair.
      - none
      - none (30.2% usage)
 
-At the global route the second run meets what the clock tree was asked
-for before a detailed route is spent on it: 1,321 hold buffers against
-fewer than 3,000, setup met at SS, hold met at FF and no overflow.
+At the global route the second run met setup at SS and hold at FF with
+no overflow. The hold buffer counts above are the repair's own
+(RSZ-0032), which counts insertion points. The global route's database
+holds 3,750 hold buffer cells, so the aim of fewer than 3,000 was not
+met (``clock_gate_split.rst``, "Hold buffers counted").
 
 Tool lines
 ----------

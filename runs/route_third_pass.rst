@@ -8,7 +8,8 @@ from an empty ``build/`` at ``bd72bb6`` on a new machine, with
 ``THREADS=8``, and the stages before the route use scripts that are
 unchanged since then. Every stage up to the global route repeated the
 figures of the earlier run of the same scripts exactly: 647 lockup
-latches, 916 clock delay buffers, 1,165 hold buffers at the tree, and at
+latches, 916 clock delay buffers, 1,165 hold buffer insertions at the
+tree (3,594 cells, ``clock_gate_split.rst``), and at
 the global route 118,686 instances, +4.8 ps of setup at SS, +2.4 ps of
 hold at FF and no overflow.
 
