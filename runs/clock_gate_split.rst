@@ -190,8 +190,9 @@ Not checked
 Hold buffers counted
 --------------------
 
-The repair's own count (RSZ-0032) is the number of insertion points, not
-of cells, where a point can take a chain. We counted the cells named
+The repair's own count (RSZ-0032) is not a count of cells. Our reading,
+from the equal areas, is that it counts insertion points, each of which
+can take a chain of cells; the repair's source was not read. We counted the cells named
 ``hold*`` in the databases instead, and sorted each by the pin that its
 chain ends on (one inverter passed through). The tree stage's databases
 hold 3,594 such cells on the fourth route (367 um2) and 3,521 on run B

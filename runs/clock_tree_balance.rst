@@ -100,7 +100,7 @@ same report script on its tree database, after its hold repair.
 
 At the global route the second run met setup at SS and hold at FF with
 no overflow. The hold buffer counts above are the repair's own
-(RSZ-0032), which counts insertion points. The global route's database
+(RSZ-0032), which does not count cells. The global route's database
 holds 3,750 hold buffer cells, so the aim of fewer than 3,000 was not
 met (``clock_gate_split.rst``, "Hold buffers counted").
 
