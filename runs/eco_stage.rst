@@ -464,6 +464,17 @@ design does not have. What that is was not found. The small design fits
 in few routing tiles, so a fault at the edges of the router's tiles
 would not show there.
 
+The same edits made in the routing session itself, after a first route
+of the small design, also ended with no marker. There the second
+``detailed_route`` did not read the design again (no DRT-0150 line): it
+kept its own objects and recomputed pin access for the 450 instances
+near the changes only. On this block the stage reads the routed
+database in a new session, so the kept wires come from the database,
+which is where the fault shows. A repair inside the route stage's
+session would avoid that read, but every router pass over this die takes
+about an hour, so it would lengthen the route stage past the time that a
+session leaves for it. It was not tried on this block.
+
 Checks of the stage itself
 --------------------------
 
