@@ -80,8 +80,14 @@ cts: place
 grt: cts
 	$(call stage,5_1_grt,$(BUILD)/4_cts.odb flow/5_1_grt.tcl $(ORFS_INPUTS),$(BUILD)/5_1_grt.odb,$(OPENROAD) flow/5_1_grt.tcl)
 
+# The detailed route runs alone on the machine, since it holds about 34 GB
+# whatever its thread count. At 8 threads its six passes took 5 h 17 min on
+# the fourth route and were on course for 6 h 40 min on the fifth, longer
+# than a working session, so the route stage has a thread count of its own.
+ROUTE_THREADS ?= 12
+
 route: grt
-	$(call stage,5_2_route,$(BUILD)/5_1_grt.odb flow/5_2_route.tcl $(ORFS_INPUTS),$(BUILD)/5_route.odb,$(OPENROAD) flow/5_2_route.tcl)
+	$(call stage,5_2_route,$(BUILD)/5_1_grt.odb flow/5_2_route.tcl $(ORFS_INPUTS),$(BUILD)/5_route.odb,THREADS=$(ROUTE_THREADS) openroad -no_splash -no_init -exit -threads $(ROUTE_THREADS) flow/5_2_route.tcl)
 
 # Slew, hold and setup are repaired on extracted parasitics, and only the
 # changed nets are routed again (runs/eco_stage.rst).

@@ -296,3 +296,12 @@ Area is standard-cell area without taps.
      - not routed
      - not recorded
      - ``clock_gate_split.rst``
+   * - fifth build, run B, detailed route at 8 threads
+     - detailed route, stopped in pass 1 (on course for 6 h 40 min)
+     - -5.8 (global route)
+     - -5.8
+     - +8.2 (FF, global route)
+     - none
+     - 37,170 after pass 0 (router)
+     - not recorded
+     - ``route_fifth_pass.rst``

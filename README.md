@@ -128,4 +128,6 @@ which is the project's sign-off and is not part of this repository.
 The test command is `make test`; `.ci/run` installs what it needs and calls
 it. Stages keep a hash of their inputs, so a checkout laid anew with the
 same contents redoes nothing. `THREADS` (default 8) pins every tool's
-thread count.
+thread count, except the detailed route's, which `ROUTE_THREADS` (default
+12) pins. The route holds about 34 GB and must run alone on a machine of
+48 GB (`runs/route_fifth_pass.rst`).
