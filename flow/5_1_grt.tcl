@@ -11,9 +11,13 @@ set block [ord::get_db_block]
 # The first detailed route ended its third pass with 5,591 violations, most
 # of them on M2 and M3, which carried half the demand while M4 to M6 were
 # under a quarter full. M2 and M3 are derated further to spread the wires.
+# With 0.5 and 0.4 they still carried 56% and 53% against 29% to 3% on M4
+# to M7, and 80% of the router's first-pass markers were on M2 and M3.
+# Its later passes then took over an hour each, so the route outgrew a
+# working session, and M2 and M3 are derated again.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.55
 set_global_routing_layer_adjustment M4-M7 0.25
 set_wire_rc -clock -layer M5
 

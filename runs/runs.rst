@@ -305,3 +305,21 @@ Area is standard-cell area without taps.
      - 37,170 after pass 0 (router)
      - not recorded
      - ``route_fifth_pass.rst``
+   * - fifth build, run B, detailed route at 12 threads
+     - detailed route, stopped in pass 1 (pass 0 in 59 min, 40.7 GB)
+     - -5.8 (global route)
+     - -5.8
+     - +8.2 (FF, global route)
+     - none
+     - 37,170 after pass 0 (router)
+     - not recorded
+     - ``route_fifth_pass.rst``
+   * - fifth build, run C: global route with M2 and M3 derated to 0.65 and 0.55
+     - global route
+     - +0.0 (global route)
+     - 0
+     - +9.5 (FF, global route)
+     - none
+     - not routed
+     - not recorded
+     - ``route_fifth_pass.rst``

@@ -48,10 +48,15 @@ tree stage joins the supply pins of its delay buffers, and a clock gate
 whose flops lie on both sides of a wall pair gets a copy in the far strip,
 so that no clock leaf crosses the macros (`runs/clock_gate_split.rst`).
 The global route's repair now keeps the slew and hold margins that the
-fourth route's extraction called for. At the global route of that build
-(commit `bb4c34b`) register skew at the tree stage is 41.9 ps at SS, the
-block has 119,096 instances and no overflow, hold is +8.2 ps at FF, and
-setup is -5.8 ps on one ring endpoint of lane 0.
+fourth route's extraction called for. Register skew at that build's
+tree stage is 41.9 ps at SS. Its detailed route at 8 threads was on course
+for 6 h 40 min, longer than a working session, and was stopped, so the
+global route now derates M2 and M3 further to move wire to M4 and above,
+and the route stage runs at 12 threads (`runs/route_fifth_pass.rst`).
+At the global route built with that change the block has 119,080
+instances, no overflow, setup +0.0 ps at SS and hold +9.5 ps at FF. It has
+not been routed in detail, and the hold buffers (4,183 cells) are over the
+aim of 3,000 (`runs/clock_gate_split.rst`).
 
 The RTL was frozen at commit `5d5b1e7` and changed once since, at
 `987bc21`, because the sign-off rtl check could not read its gated register
