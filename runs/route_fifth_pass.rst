@@ -1,5 +1,5 @@
-Detailed route of the split tree, stopped
-=========================================
+Detailed route of the split tree
+================================
 
 The fifth build (clock gates split by strip, ``clock_gate_split.rst``,
 run B) was routed from its global route with ``make route THREADS=8``,
@@ -132,12 +132,99 @@ unchanged, because a new grid would need a build from the floorplan and
 costs drop, while the layer adjustment below needs only a new global
 route.
 
+Route of run C
+--------------
+
+The global route of run C (M2 and M3 derated to 0.65 and 0.55) was
+routed in detail with ``make route`` at 12 threads, alone on the machine,
+in the first hours of a session. The router ended with no marker after
+its sixth pass, and ``check_antennas`` found no violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 43:07:52, elapsed time = 03:52:32, memory = 35730.11 (MB), peak = 40354.73 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    5_2_route: done in 14946 s
+
+==== ============= ========== ====================== ========================
+pass elapsed       violations run B, 12 threads       fourth route, 8 threads
+==== ============= ========== ====================== ========================
+pin  13 min 34     (access)   11 min 00              14 min 47
+0    1 h 09 min 58 33,268     59 min 00, 37,170      1 h 06 min 34, 36,349
+1    1 h 04 min 24 4,492      stopped                1 h 27 min 37, 5,682
+2    54 min 26     3,049                             1 h 25 min 10, 4,194
+3    37 min 12     143                               1 h 02 min 59, 209
+4    6 min 14      6                                 10 min 42, 5
+5    12 s          0                                 3 min, 1
+==== ============= ========== ====================== ========================
+
+The whole stage, with fill and the database written, took 4 h 09 min
+(14,946 s) against 5 h 35 min for the fourth route. The wire is 603,119
+um with 1,136,964 vias. M2 carries 90,776 um and M3 178,092 um, against
+93,454 um and 180,387 um after pass 0.
+
+The derating did what it was meant to do. Pass 0 left 10% fewer
+markers than on run B, and the passes after it ended lower than the
+fourth route's at every step. Pass 0 itself took 11 minutes longer than
+run B's at the same thread count, for 1 h 19 min more processor time.
+Pin access, which does the same work on the same placement, also took
+17% more processor time (2 h 31 min against 2 h 09 min), and ``top``
+showed 7.9% of the processor time stolen by the host, so the machine was
+slower this session and the gain from the derating is larger than the
+elapsed times show.
+
+Memory, read every minute from the process, peaked at 41.3 GB in pass 1
+and stayed under 40 GB after it. Passes 3 to 5 ran with about 9 GB of the
+machine free.
+
+Routed database
+---------------
+
+The final stage extracted the routed database and timed it with the
+flow's timer (``6_final.txt``)::
+
+    instances           410711
+    setup_wns_ps        9.3 (slow, extracted)
+    setup_tns_ps        0.0
+    hold_wns_ps         -8.2 (worst of both corners, extracted)
+
+The count includes 291,631 fill cells. Without them the block has
+119,080 instances, under the ceiling of 121,000 that the corrected plan
+sets (118,686 on the fourth route). The worst setup path is lane
+0's ring, from the stage-1 substream register through two buffer trees
+of fanout 51 and 56 to ``stage2_offset[12]``, and its capture clock
+arrives 68 ps before its launch clock. Hold fails at the fast
+corner on six endpoints, all the first bit of lane 0's bit-buffer entries
+(``u_bits.g_substream[*].g_entry[*].data[0]``, worst -8.2 ps), and at the
+slow corner on one scan input of lane 3's ring (-2.4 ps). One scan input
+of lane 3's ring (``stage2_blend_sum[4]/SI``) has 354.0 ps of slew against
+320 ps.
+
+The project's own checks on the final database:
+
+=========================== ============== ==================
+check                       fourth route   run C
+=========================== ============== ==================
+instances (ceiling 121,000) 118,686        119,080
+routed utilization          65.13%         65.37%
+register skew at SS         115.8 ps       79.0 ps (aim 60)
+register skew at FF         85.3 ps        51.1 ps
+SLVT share                  0.87%          0.88%
+withdrawn shape             none           none
+latency bound               did not run    6 cycles
+=========================== ============== ==================
+
+The register skew is still over the aim. The latest flip-flop is lane 1's
+bit buffer (491.7 ps at SS) and the earliest the packer's stage 2 (412.7
+ps), against 41.9 ps at the tree stage, so the routed clock wires add
+about 37 ps of spread that the tree stage's estimate did not see.
+
 Not done
 --------
 
-* No routed database of the fifth build exists, so its extraction,
-  sign-off and the pending rows that it should clear wait for the route.
-  Its global route is kept in the build folder for the next session.
-* The 12-thread run was stopped in pass 1, so its figures for later
-  passes and its peak memory there are not known.
-* The cause of the 18% more processor time per pass was not found.
+* The whole sign-off run on this database has not been run. The
+  session's remaining time after the route held the final stage, the views
+  and a run of the timing checks alone.
+* The ECO stage was not run on this database, so the hold and slew misses
+  above stand.
+* The cause of the slower machine was not found beyond the stolen
+  processor time that ``top`` showed.

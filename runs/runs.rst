@@ -323,3 +323,12 @@ Area is standard-cell area without taps.
      - not routed
      - not recorded
      - ``route_fifth_pass.rst``
+   * - fifth build, run C, detailed route at 12 threads
+     - GDS and views (4 h 09 min route, no marker)
+     - +9.3 (final stage, extracted)
+     - 0
+     - -8.2 (FF, final stage, extracted)
+     - none
+     - 0 (router)
+     - 16,781
+     - ``route_fifth_pass.rst``

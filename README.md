@@ -10,15 +10,17 @@ that withdrew the 256x128 shape.
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. The current flow (balanced clock tree,
-scan chains ordered by clock group with lockup latches, a gap between
-stacked macros) was placed, routed in 5 h 35 min and streamed to GDS
-(`runs/route_fourth_pass.rst`). The whole sign-off run on that layout,
-in modes `func` and `shift` at SS, TT and FF, ended in SIGNOFF FAIL, and a
-second run after the supply pins of the tree's delay buffers were joined
-passed the grid and IR checks (`runs/signoff_fourth_route.rst`). Setup,
-DRC, LVS, equivalence, the bench, coverage, mutants, the power grid and
-the IR drop pass. The misses are:
+The design is **not signed off**. The current build (clock gates split
+by strip, M2 and M3 derated in the global route) was routed in 4 h 09 min
+at 12 threads with no marker and no antenna violation, and streamed to
+GDS (`runs/route_fifth_pass.rst`, run C). The flow's timer on its
+extraction gives setup +9.3 ps at SS and hold -8.2 ps at FF on six
+endpoints of lane 0's bit buffer, with one scan input at 354 ps of slew
+against 320 ps. The block has 119,080 instances (ceiling 121,000) and
+65.37% routed utilization. Register skew is 79.0 ps at SS against the
+project's aim of 60 ps. The whole sign-off run has not been run on this
+layout yet, so the table below still gives the sign-off figures of the
+fourth route, and `signoff/pending` still lists that run's misses:
 
 - hold at FF, -3.4 ps on 17 endpoints (met at SS and TT);
 - clock slew at TT, 232.8 ps against 60 ps on 75 clock pins, from leaf
@@ -28,35 +30,21 @@ the IR drop pass. The misses are:
 - the first stage of the core reset synchronizer also drives a lockup
   latch (crossings);
 - one signal wire in the die margin inside the keep-out corner (views
-  check), and 115.8 ps of register skew at SS against the project's aim
-  of 60 ps.
+  check), and 115.8 ps of register skew at SS.
 
-Every miss stands in `signoff/pending` with its cause. The ECO stage,
-which repairs hold, slew, the long clock leaves and the lockup latch on
-the routed database, did not finish its route: each pass of the router
-over the routed die takes over an hour and up to 45 GB, and in a new
-session the router does not take the kept wires of about 16,000 nets as
-joined to their pins (3.2 million violations after one pass,
-`runs/eco_stage.rst`). Until it does, the final stage reads the routed
+The current build carries the fixes for the last four causes in its
+flow: the keep-out's routing blockage reaches the die edges, synchronizer
+first stages lead their clock group in the scan order, the tree stage
+joins the supply pins of its delay buffers, and a clock gate whose flops
+lie on both sides of a wall pair gets a copy in the far strip
+(`runs/clock_gate_split.rst`). The hold buffers (4,183 cells) are over
+the aim of 3,000.
+
+The ECO stage, which repairs hold and slew on the routed database, did
+not finish its route on the fourth route: in a new session the router
+does not take the kept wires of about 16,000 nets as joined to their pins
+(`runs/eco_stage.rst`). Until it does, the final stage reads the routed
 database.
-
-Four causes found by these runs are fixed in the flow for the next build,
-which has been taken through the global route but not yet routed in
-detail: the keep-out's routing blockage reaches the die edges,
-synchronizer first stages lead their clock group in the scan order, the
-tree stage joins the supply pins of its delay buffers, and a clock gate
-whose flops lie on both sides of a wall pair gets a copy in the far strip,
-so that no clock leaf crosses the macros (`runs/clock_gate_split.rst`).
-The global route's repair now keeps the slew and hold margins that the
-fourth route's extraction called for. Register skew at that build's
-tree stage is 41.9 ps at SS. Its detailed route at 8 threads was on course
-for 6 h 40 min, longer than a working session, and was stopped, so the
-global route now derates M2 and M3 further to move wire to M4 and above,
-and the route stage runs at 12 threads (`runs/route_fifth_pass.rst`).
-At the global route built with that change the block has 119,080
-instances, no overflow, setup +0.0 ps at SS and hold +9.5 ps at FF. It has
-not been routed in detail, and the hold buffers (4,183 cells) are over the
-aim of 3,000 (`runs/clock_gate_split.rst`).
 
 The RTL was frozen at commit `5d5b1e7` and changed once since, at
 `987bc21`, because the sign-off rtl check could not read its gated register
@@ -134,5 +122,5 @@ The test command is `make test`; `.ci/run` installs what it needs and calls
 it. Stages keep a hash of their inputs, so a checkout laid anew with the
 same contents redoes nothing. `THREADS` (default 8) pins every tool's
 thread count, except the detailed route's, which `ROUTE_THREADS` (default
-12) pins. The route holds about 34 GB and must run alone on a machine of
-48 GB (`runs/route_fifth_pass.rst`).
+12) pins. At 12 threads the route takes about 4 h and peaks at 41 GB, so it
+must run alone on a machine of 48 GB (`runs/route_fifth_pass.rst`).
