@@ -108,12 +108,14 @@ set core [$block getCoreArea]
 set openings {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} {
+  set at_core [expr {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]}]
+  set at_die [expr {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]}]
+  if {$at_core || $at_die} {
     dict set openings [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$die xMax] [$die yMax]]
   }
 }
 if {[dict size $openings] == 0} {
-  utl::error FLW 71 "No routing blockage ends at the core's northeast corner."
+  utl::error FLW 71 "No routing blockage ends at the core's or the die's northeast corner."
 }
 
 proc subtract {rect hole} {

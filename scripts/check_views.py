@@ -15,6 +15,7 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYER = "M9"
 ROUTING_LAYERS = SIGNAL_LAYERS + ["M8", "M9"]
 KEEPOUT_UM = 22.0
+DIE_MARGIN_UM = 2.16  # core inset from the die edges
 GRID_UM = 0.005
 CHUNK = 1 << 24
 
@@ -358,10 +359,19 @@ def main():
                 if not differ else f"{len(differ)} pins differ in name, layer or shape: {sample(differ)}")
 
     # KEEP-OUT
+    # The floorplan runs the routing blockage on over the die margin to the
+    # die edges, so a box up to the margin larger is taken when it ends at
+    # the die's corner.
+    def is_keepout(box):
+        sides = (box[2] - box[0], box[3] - box[1])
+        exact = all(abs(side - KEEPOUT_UM) <= GRID_UM for side in sides)
+        at_corner = abs(box[2] - die[2]) <= GRID_UM and abs(box[3] - die[3]) <= GRID_UM
+        widened = at_corner and all(KEEPOUT_UM - GRID_UM <= side <= KEEPOUT_UM + DIE_MARGIN_UM + GRID_UM for side in sides)
+        return exact or widened
+
     keepouts = {}
     for layer in SIGNAL_LAYERS:
-        boxes = [box for box in layout["blockages"].get(layer, [])
-                 if abs(box[2] - box[0] - KEEPOUT_UM) <= GRID_UM and abs(box[3] - box[1] - KEEPOUT_UM) <= GRID_UM]
+        boxes = [box for box in layout["blockages"].get(layer, []) if is_keepout(box)]
         if boxes:
             keepouts[layer] = max(boxes, key=lambda box: box[2] + box[3])
     lost = [layer for layer in SIGNAL_LAYERS if layer not in keepouts]
