@@ -332,3 +332,12 @@ Area is standard-cell area without taps.
      - 0 (router)
      - 16,781
      - ``route_fifth_pass.rst``
+   * - fifth build, run C, whole sign-off run
+     - sign-off (FAIL on stale pending rows; open: hold, one slew)
+     - +9.3 (SS, extracted)
+     - 0
+     - -8.2 (FF, 6 endpoints)
+     - none
+     - 0 (sign-off routing and drc)
+     - 16,781
+     - ``signoff_run_c.rst``

@@ -12,39 +12,27 @@ that withdrew the 256x128 shape.
 
 The design is **not signed off**. The current build (clock gates split
 by strip, M2 and M3 derated in the global route) was routed in 4 h 09 min
-at 12 threads with no marker and no antenna violation, and streamed to
-GDS (`runs/route_fifth_pass.rst`, run C). The flow's timer on its
-extraction gives setup +9.3 ps at SS and hold -8.2 ps at FF on six
-endpoints of lane 0's bit buffer, with one scan input at 354 ps of slew
-against 320 ps. The block has 119,080 instances (ceiling 121,000) and
-65.37% routed utilization. Register skew is 79.0 ps at SS against the
-project's aim of 60 ps. The whole sign-off run has not been run on this
-layout yet, so the table below still gives the sign-off figures of the
-fourth route, and `signoff/pending` still lists that run's misses:
+at 12 threads with no marker, streamed to GDS, and taken through the
+whole sign-off run in modes `func` and `shift` at SS, TT and FF
+(`runs/route_fifth_pass.rst`, `runs/signoff_run_c.rst`). Routing, DRC,
+LVS, setup, clock slew, the power grid, IR drop, equivalence, the bench,
+coverage and mutants pass. The misses, each in `signoff/pending` with its
+cause, are:
 
-- hold at FF, -3.4 ps on 17 endpoints (met at SS and TT);
-- clock slew at TT, 232.8 ps against 60 ps on 75 clock pins, from leaf
-  nets of lane 1 that cross wall pair 0;
-- data slew at SS, 7 pins over 320 ps, worst 357.1 ps;
-- one M3 spacing marker against the power grid;
-- the first stage of the core reset synchronizer also drives a lockup
-  latch (crossings);
-- one signal wire in the die margin inside the keep-out corner (views
-  check), and 115.8 ps of register skew at SS.
+- hold, -8.2 ps at FF on 6 endpoints (lane 0's bit buffer fed from the
+  dispatcher) and -2.1 ps at SS on one scan input; met at TT;
+- data slew at SS, one scan input at 354.0 ps against 320 ps;
+- register skew, 79.0 ps at SS against the project's aim of 60 ps.
 
-The current build carries the fixes for the last four causes in its
-flow: the keep-out's routing blockage reaches the die edges, synchronizer
-first stages lead their clock group in the scan order, the tree stage
-joins the supply pins of its delay buffers, and a clock gate whose flops
-lie on both sides of a wall pair gets a copy in the far strip
-(`runs/clock_gate_split.rst`). The hold buffers (4,183 cells) are over
-the aim of 3,000.
-
-The ECO stage, which repairs hold and slew on the routed database, did
-not finish its route on the fourth route: in a new session the router
-does not take the kept wires of about 16,000 nets as joined to their pins
-(`runs/eco_stage.rst`). Until it does, the final stage reads the routed
-database.
+The run itself ended in SIGNOFF FAIL, because four of the fourth route's
+pending rows no longer failed and the committed views were still the
+fourth route's; the rows were removed and the views replaced. The ECO
+stage, which would repair the hold and slew misses on the routed
+database, did not finish its route on the fourth route: in a new session
+the router does not take the kept wires of about 16,000 nets as joined to
+their pins (`runs/eco_stage.rst`). It has not been tried on this
+database. The hold buffers (4,183 cells) are over the aim of 3,000
+(`runs/clock_gate_split.rst`).
 
 The RTL was frozen at commit `5d5b1e7` and changed once since, at
 `987bc21`, because the sign-off rtl check could not read its gated register
@@ -53,32 +41,31 @@ unchanged: die 215.136 x 166.320 um, core 210.816 x 162.000 um.
 
 ## Targets and results
 
-Figures are from the sign-off runs on the fourth route, run 1 at commit
-`8f160ee` and run 2 with the final stage of `dac49b5`
-(`runs/signoff_fourth_route.rst`, figures in
-`runs/signoff.csv`, worst paths in `runs/signoff_fourth_route_paths.txt`)
-unless the row names another run.
+Figures are from the sign-off run on run C at commit `1cbdb2f`
+(`runs/signoff_run_c.rst`, figures in `runs/signoff.csv`) and the
+project's own checks on that layout (`runs/route_fifth_pass.rst`), unless
+the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 1111 ps, setup | +5.8 ps (extracted) | sign-off |
-| hold | no negative slack at any corner | -3.4 ps at FF (17 endpoints), +7.3 ps at SS, +2.6 ps at TT (open) | sign-off |
-| register-port clock | 5000 ps | met, +2,010 ps at SS | final stage report |
-| scan shift | 100 MHz | setup met by 4.71 ns at SS; hold as in mode func | sign-off, mode `shift` |
+| core clock at SS | 1111 ps, setup | +9.3 ps (extracted) | sign-off |
+| hold | no negative slack at any corner | -8.2 ps at FF (6 endpoints), -2.1 ps at SS (1 endpoint), met at TT (open) | sign-off |
+| register-port clock | 5000 ps | met, +2,007.6 ps at SS | final stage report |
+| scan shift | 100 MHz | setup met by 5.57 ns at SS; hold as in mode func | sign-off, mode `shift` |
 | throughput, lowest lane | at least 0.95 bins per cycle | 0.9907 (workload, 10,631 cycles) | sign-off bench |
 | withdrawn 256x128 shape | none in netlist or GDS | none in the synthesized and final netlists, the GDS, the views and the kit view | `make checks-final`, views check |
-| latent address to probability | at most 6 cycles | 6 cycles at most in the workload, map-write, register and long/short runs (`make check-latency` at `bb4c34b`, run alone after its bench build had hit the 900 s time-out under load in the fourth route's sign-off) | `make check-latency` |
-| SLVT share | at most 28% of cells | 0.87% (988 of 114,042 cells) | `make checks-final` |
-| outline | 1.3:1, 53% utilization | core 210.816 x 162.000 um, 53.2% at the floorplan, 65.13% after routing | floorplan report, `make checks-final` |
-| keep-out, pin sides, macro orientation, layers | as specified | pass on the routed database except one M2/M3 wire of `net13516` in the die margin of the keep-out corner (open) | `make checks-final`, views check |
-| static IR drop | at most 2.5% per rail | 0.93% on VDD, 0.98% on VSS (estimate: abstract macros) | sign-off run 2, ir |
+| latent address to probability | at most 6 cycles | 6 cycles at most in the workload, map-write, register and long/short runs | `make check-latency` |
+| SLVT share | at most 28% of cells | 0.88% (1,010 of 114,436 cells) | `make check-vt-final` |
+| outline | 1.3:1, 53% utilization | core 210.816 x 162.000 um, 53.2% at the floorplan, 65.37% after routing | floorplan report, `make checks-final` |
+| keep-out, pin sides, macro orientation, layers | as specified | pass on the routed database and the views | `make check-routed`, views check |
+| static IR drop | at most 2.5% per rail | 0.93% on VDD, 0.98% on VSS (estimate: abstract macros) | sign-off ir |
 | DRC and LVS | no error class beyond a stock block's | pass (macros as black boxes) | sign-off drc, lvs |
-| routing | no marker | 1 marker, M3 spacing against VSS (open) | sign-off routing |
-| clock and data slew | Liberty and sign-off limits | 232.8 ps on 75 clock pins at TT; 7 data pins at SS over 320 ps, worst 357.1 ps (open) | sign-off clocks, electrical |
-| register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | 115.8 ps at SS, 85.3 ps at FF (open); port-register skew 26.3 ps at SS against the 55.6 ps limit | `make check-skew`, sign-off clocks |
-| power | reported | 111.7 mW, of which 86.6 mW in the macros (estimate) | sign-off power |
+| routing | no marker | 0 violations, 0 opens, 0 shorts | sign-off routing |
+| clock and data slew | Liberty and sign-off limits | clock 55.1 ps at TT (limit 60); one data pin at SS at 354.0 ps against 320 ps (open) | sign-off clocks, electrical |
+| register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | 79.0 ps at SS, 51.1 ps at FF (open); port-register skew 35.0 ps at SS against the 55.6 ps limit | `make check-skew`, sign-off clocks |
+| power | reported | 111.7 mW at TT on the workload (estimate) | sign-off power |
 | lanes and macros | 4 to 8 lanes, 4 macros a lane | 4 lanes, 16 macros | `runs/trial_synthesis.rst` |
-| placed instances | 48,000 estimated; corrected plan at four lanes: about 110,000 before the clock tree, at most 121,000 routed | 109,861 after placement, 118,513 after the clock tree, 118,686 routed | `make checks` |
+| placed instances | 48,000 estimated; corrected plan at four lanes: about 110,000 before the clock tree, at most 121,000 routed | 119,080 routed | `make checks` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; of the four survivors, three are proved to change nothing at the ports and one is argued (test plan in the specification) | sign-off mutants |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off coverage |
 
