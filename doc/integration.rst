@@ -4,9 +4,9 @@ EDEC integration notes
 EDEC is one hard block, ``edec``, in ASAP7, placed at the integrating level
 as a macro with its own power grid up to M9. These notes give what the
 integrating level needs from the hand-off views. The behaviour at the ports
-is in *EDEC interface*. Figures below come from the fourth route, judged in
-the run record *Sign-off runs on the fourth route*, unless a section names
-another run, and will be replaced after the final route.
+is in *EDEC interface*. Figures below come from the fifth build's run C,
+judged in the run record *Sign-off run on run C*, unless a section names
+another run.
 
 Hand-off views
 --------------
@@ -78,10 +78,9 @@ A 22 x 22 um square at the northeast corner of the core, from (190.976,
 on M1 to M7. The SoC places its process and thermal monitor there. The
 abstract leaves M1 to M7 open from the keep-out's southwest corner to the
 north and east die edges (190.976, 142.160 to 215.136, 166.320 um), so
-that the monitor can be wired in from outside the block on M1 to M7. On
-the fourth route one signal wire of the block (``net13516``) runs through
-that margin, on M2 at y = 164.205 um and on M3 at x = 213.201 um, because
-the routing blockage covers only the core's corner (open item).
+that the monitor can be wired in from outside the block on M1 to M7. The
+block's routing blockage covers the same area, so no wire of the block
+runs there.
 
 The block's M8 mesh and M9 supply straps pass over the keep-out and stay
 obstructed, so the monitor must not use M8 or M9 there.
@@ -90,9 +89,9 @@ Power and IR drop
 -----------------
 
 Power is 111.7 mW at TT on the sign-off workload, of which 86.6 mW is
-in the SRAM macros. The static drop, from ideal supplies at the 20 M9 pins
-of each net at 0.7 V, is within the limit of 2.5% per rail (second
-sign-off run on the fourth route):
+in the SRAM macros (fourth route; the share was not read on run C). The
+static drop, from ideal supplies at the 20 M9 pins of each net at 0.7 V,
+is within the limit of 2.5% per rail:
 
 ====  ==============  =======================  =======================
 rail  drop            worst at                 left to the chip's grid
@@ -110,7 +109,7 @@ Clocks
 Both clocks enter on the south edge. ``clk`` (900 MHz) runs the core, with
 19,796 register clock pins and the macros. ``rp_clk`` (200 MHz) runs the
 register port with 86 registers. The two are asynchronous. The insertion
-delays from the clock pin to the registers on the fourth route are below.
+delays from the clock pin to the registers are below.
 The means and the port-register spread come from the sign-off run, with a
 ``BUFx4_ASAP7_75t_L`` driving each clock pin. The flip-flop range comes
 from the project's skew check on the same extraction, at SS and FF only.
@@ -118,19 +117,19 @@ from the project's skew check on the same extraction, at SS and FF only.
 ========  ======  ==============  ====  ===============
 clock     corner  min to max      mean  port registers
 ========  ======  ==============  ====  ===============
-clk       SS      421 to 537      421   26
-clk       TT      not measured    318   20
-clk       FF      225 to 310      260   20
-rp_clk    SS      not measured    71    2
-rp_clk    TT      not measured    54    2
-rp_clk    FF      not measured    44    2
+clk       SS      413 to 492      422   35
+clk       TT      not measured    319   28
+clk       FF      223 to 274      260   27
+rp_clk    SS      not measured    74    2
+rp_clk    TT      not measured    56    2
+rp_clk    FF      not measured    46    2
 ========  ======  ==============  ====  ===============
 
 All figures are in ps. The last column is the largest distance of a port
 register (597 on ``clk``, 81 on ``rp_clk``, those that sample or drive a
-port) from the mean. The latest flip-flops on ``clk`` are lane 1's bit
-buffers across wall pair 0, which give 115.8 ps of register skew at SS
-against the project's aim of 60 ps (open). The port budgets in the block's SDC are taken at the
+port) from the mean. The latest flip-flop on ``clk`` is in lane 1's bit
+buffer and the earliest in the packer, 79.0 ps apart at SS against the
+project's aim of 60 ps (open). The port budgets in the block's SDC are taken at the
 register nearest the mean arrival, so the integrating level balances its
 clock at the block's clock pins against the mean figures.
 
@@ -177,7 +176,7 @@ by the current flow (``reports/scan_chains.txt`` of the global placement):
 =========  ======  ===============================================  ==============
 chains     clock   length (flops)                                   lockup latches
 =========  ======  ===============================================  ==============
-0 to 18    clk     1,042, except chains 0 and 9 with 1,041           18 to 50 a chain, 647 in all
+0 to 18    clk     1,042, except chains 0 and 9 with 1,041           21 to 50 a chain, 650 in all
 19         rp_clk  86                                                none
 =========  ======  ===============================================  ==============
 
@@ -208,7 +207,7 @@ The models leave out:
 * paths inside the block, which sign-off covers at the block's own level.
 
 We compared arcs against the block's sign-off paths on the second route.
-The comparison was not repeated on the fourth route's models. Each arc was put in
+The comparison was not repeated on the models of later routes. Each arc was put in
 the block's own context (its SDC with drivers and budgets), and the slack
 that it gives is set against the sign-off slack of the same port:
 
@@ -252,21 +251,14 @@ estimates:
 Open items
 ----------
 
-The block is not signed off. The views and the figures in these notes
-come from the fourth route, and these items stand open in the sign-off's
-pending list for that layout:
+The block is not signed off. These items stand open in the sign-off's
+pending list for run C:
 
-* hold at -3.4 ps at FF on 17 endpoints (met at SS and TT);
-* clock slew of 232.8 ps at TT on 75 pins, against 60 ps, and 115.8 ps
-  of register skew at SS;
-* data slew at SS on 7 pins, at most 37.1 ps over 320 ps;
-* one M3 spacing marker against VSS;
-* the first stage of the core reset synchronizer also drives a lockup
-  latch of scan chain 4;
-* one signal wire (``net13516``) in the die margin of the keep-out corner,
-  on M2 and M3, outside the core but inside the opening of the abstract.
+* hold at -8.2 ps at FF on 6 endpoints of lane 0's bit buffer, and -2.1
+  ps at SS on one scan input of lane 3 (met at TT);
+* data slew at SS on one scan input of lane 3, 354.0 ps against 320 ps;
+* 79.0 ps of register skew at SS against the project's aim of 60 ps.
 
-The ECO stage repairs the first five on the routed database, but its
-route has not yet finished. The last needs the keep-out's routing
-blockage to reach the die edge. Beside these, the models lack the
+The ECO stage would repair the first two on the routed database, but it
+has not been run on this layout. Beside these, the models lack the
 derates (see Timing models).
