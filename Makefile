@@ -111,8 +111,11 @@ FINAL_SCAN_LIST = $(if $(filter yes,$(ECO)),$(BUILD)/reports/5_3_eco_scan_chains
 final: $(if $(filter yes,$(ECO)),eco,route)
 	$(call stage,6_final,$(FINAL_INPUT) flow/6_final.tcl flow/layout_png.py $(ORFS_INPUTS),$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.def,FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/6_final.tcl)
 
+# The stream must not join a path's short end segment, which loses metal.
+UNJOINED = test "$$(grep -c 'Joining path' $(BUILD)/logs/6_gds.log)" = 0
+
 gds: final
-	$(call stage,6_gds,$(BUILD)/6_final.def flow/6_gds.py $(KIT_STAMP),$(BUILD)/6_final.gds,$(PYTHON_EXE) flow/6_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds --lef $$(sed -n "s/^KIT_[A-Z_]*LEFS* = //p" $(KIT)/kit.mk) --cells $(CELL_GDS))
+	$(call stage,6_gds,$(BUILD)/6_final.def flow/6_gds.py $(KIT_STAMP),$(BUILD)/6_final.gds,$(PYTHON_EXE) flow/6_gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds --lef $$(sed -n "s/^KIT_[A-Z_]*LEFS* = //p" $(KIT)/kit.mk) --cells $(CELL_GDS) && $(UNJOINED))
 
 # HAND-OFF VIEWS
 # GDS, netlists, SPEF, SDC a mode, abstract LEF, Liberty models and the kit

@@ -67,6 +67,43 @@ and run C's GDS, which passed this item, came from the first route. The
 shapes lost there have not been traced yet, so the item stands in
 ``signoff/pending``.
 
+The 16 missing M2 shapes
+------------------------
+
+The first missing shape lies on net ``_002588_``. Its route in the DEF
+ends with an M2 segment of 3 nm whose end point has no extension::
+
+    NEW M3 ( 130077 35559 ) ( * 37683 ) VIA23 ( 128820 * ) ( 128817 * 0 )
+
+The database builds one rectangle per segment, each with the default
+extension of half the wire width (9 nm on M2) at a point without its own
+extension, so the M2 metal ends at x = 128.811 um. KLayout's DEF reader
+joins a first or last segment shorter than half the width into the rest of
+the path and gives the joined path the short end's extension, so its metal
+ends at 128.817 um. The 6 nm between them, centred at the reported 128.814
+um, is what LVS found missing. The stream warned once for each such path::
+
+    Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0), first point 520308,150732) (line=662974, cell=, file=6_final.def)
+
+The first route's DEF had no such end, which is why run C passed the item.
+Twenty paths on the ECO database had one, one of them a point repeated
+after a via to carry a zero start extension.
+
+The stream now writes each such end segment as a route of its own before
+KLayout reads the DEF, which gives the same rectangles as the database
+(``GDS: 20 short end segments written as paths of their own``), and the
+GDS stage fails when its log holds a joining warning. That test fails on
+the log of the earlier stream (20 warnings, exit 1) and passes on the new
+one. LVS alone on the new GDS::
+
+    signoff run signoff/edec.toml -D build=build/edec --only lvs --out build/signoff_runs/lvs_fix
+
+    FAIL  lvs          7 of 8 items passed, 207 s
+            fail pending/gds/wires: nothing fails under the pending row edec:lvs:gds/wires: remove the row
+
+The row left ``signoff/pending``. The views rebuilt from the new GDS match
+the committed LEF and Liberty files byte for byte.
+
 Own checks
 ----------
 
@@ -77,8 +114,8 @@ instances against the ceiling of 121,000, SLVT share 0.91% (1,046 of
 alone 5 of 5 after the views were rebuilt. The scan-shift simulation
 (20 chains), the four-state run, the latency check, the withdrawn-shape
 check and the views faults passed on the database of the stopped run,
-which has the same placement, chains and netlist but for 33 cells.
-threshold flavour.
+which has the same placement, chains and netlist but for the threshold
+flavour of 33 cells.
 
 Not done
 --------
