@@ -130,12 +130,13 @@ include flow/checks_skew.mk
 
 test: ci
 
-# The whole run rebuilds to GDS first. The command's verdict is kept, so
+# The whole run rebuilds to the hand-off views first, since the command
+# holds the committed views equal to the rebuilt ones. Its verdict is kept, so
 # that the project's own checks run and report even when it fails, and
 # each of them runs even when one before it fails.
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: gds
+signoff: views
 	signoff run signoff/edec.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > build/signoff.status
 	$(MAKE) -k checks-final check-faults check-fault-xprop check-fault-scan-shift check-fault-latency check-fault-views check-fault-skew
 	test "$$(cat build/signoff.status)" = 0
