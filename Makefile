@@ -89,13 +89,13 @@ ROUTE_THREADS ?= 12
 route: grt
 	$(call stage,5_2_route,$(BUILD)/5_1_grt.odb flow/5_2_route.tcl $(ORFS_INPUTS),$(BUILD)/5_route.odb,THREADS=$(ROUTE_THREADS) openroad -no_splash -no_init -exit -threads $(ROUTE_THREADS) flow/5_2_route.tcl)
 
-# Slew, hold and setup are repaired on extracted parasitics. A router in a
-# new session does not join the wires that it reads back from this block, so
-# the repair stage removes every signal wire and the ECO route stage routes
-# the block again from the saved guides. Setup that the second route loses
-# is won back by threshold swaps, which keep every wire (runs/eco_stage.rst).
+# Slew, hold and setup are repaired on extracted parasitics. The extraction
+# runs in a session of its own, because it rewrites the wires and drops the
+# router's patches. The ECO route stage routes the changed nets and keeps
+# the other wires. Setup that the route loses is won back by threshold
+# swaps, which keep every wire (runs/eco_stage.rst).
 eco: route
-	$(call stage,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/reports/scan_chains.txt flow/5_3_eco.tcl flow/eco_figures.tcl flow/clock_groups.tcl $(ORFS_INPUTS),$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco_repair.txt $(BUILD)/reports/5_3_eco_scan_chains.txt,$(OPENROAD) flow/5_3_eco.tcl)
+	$(call stage,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/reports/scan_chains.txt flow/5_3_extract.tcl flow/5_3_eco.tcl flow/eco_figures.tcl flow/clock_groups.tcl $(ORFS_INPUTS),$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco_repair.txt $(BUILD)/reports/5_3_eco_scan_chains.txt,$(OPENROAD) flow/5_3_extract.tcl && $(OPENROAD) flow/5_3_eco.tcl)
 	$(call stage,5_4_eco_route,$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco_repair.txt flow/5_4_eco_route.tcl flow/eco_figures.tcl $(ORFS_INPUTS),$(BUILD)/5_4_eco_route.odb $(BUILD)/reports/5_4_eco_route.txt,THREADS=$(ROUTE_THREADS) openroad -no_splash -no_init -exit -threads $(ROUTE_THREADS) flow/5_4_eco_route.tcl)
 	$(call stage,5_5_eco_vt,$(BUILD)/5_4_eco_route.odb $(BUILD)/5_4_eco_route.spef flow/5_5_eco_vt.tcl flow/eco_figures.tcl $(ORFS_INPUTS),$(BUILD)/5_5_eco_vt.odb $(BUILD)/reports/5_5_eco_vt.txt,$(OPENROAD) flow/5_5_eco_vt.tcl)
 
@@ -108,8 +108,12 @@ ECO ?= yes
 FINAL_INPUT = $(if $(filter yes,$(ECO)),$(BUILD)/5_5_eco_vt.odb,$(BUILD)/5_route.odb)
 FINAL_SCAN_LIST = $(if $(filter yes,$(ECO)),$(BUILD)/reports/5_3_eco_scan_chains.txt,$(BUILD)/reports/scan_chains.txt)
 
+# The final DEF must hold the router's patch shapes, which an extraction
+# in the session before a database is written removes.
+PATCHED = test "$$(sed -n '/^NETS/,/^END NETS/p' $(BUILD)/6_final.def | grep -c ' RECT ')" -gt 0
+
 final: $(if $(filter yes,$(ECO)),eco,route)
-	$(call stage,6_final,$(FINAL_INPUT) flow/6_final.tcl flow/layout_png.py $(ORFS_INPUTS),$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.def,FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/6_final.tcl)
+	$(call stage,6_final,$(FINAL_INPUT) flow/6_final.tcl flow/layout_png.py $(ORFS_INPUTS),$(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.def,FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/6_final.tcl && $(PATCHED))
 
 # The stream must not join a path's short end segment, which loses metal.
 UNJOINED = test "$$(grep -c 'Joining path' $(BUILD)/logs/6_gds.log)" = 0

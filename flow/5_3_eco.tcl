@@ -7,12 +7,6 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # EXTRACTED PARASITICS
-# Extraction alone leaves the timer on its own estimates. The SPEF is
-# written and read back for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/5_3_eco_input.spef
-
 read_spef -corner slow $build/5_3_eco_input.spef
 read_spef -corner fast $build/5_3_eco_input.spef
 
@@ -110,9 +104,8 @@ close $file
 # Resizing keeps the cell's footprint, so that no cell grows into its
 # neighbours. The scan controls are freed for hold so that the shift paths
 # get buffers too, and hold repair keeps the setup margin on every path.
-# The whole block is routed again after the repair, and a route again from
-# the saved guides moves slack by up to about 7 ps, so hold takes 8 ps of
-# margin and slew and capacitance 5%.
+# The detailed route that follows also moves wires of nets next to the
+# changed ones, so hold takes 8 ps of margin and slew and capacitance 5%.
 set slew_margin 5
 set cap_margin 5
 set hold_margin 8
@@ -263,26 +256,29 @@ if {$moved > 0} {
   utl::error FLW 80 "$moved cells that were placed before the repair have moved."
 }
 # NETS TO ROUTE
-# A router in a new session does not join the wires that it reads back from
-# this block's database (16,717 broken nets on the fourth route), so every
-# signal wire is removed and the whole block is routed again from the saved
-# guides. The incremental global route gives guides to the nets that the
-# repair changed.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
-    incr touched
+# Only the wires of nets whose pins changed, or that reach a resized cell,
+# are removed. The others keep the first route's wires and patches, which
+# the router joins as long as no extraction has rewritten them in this
+# session. The incremental global route gives guides to the changed nets.
+set resized_nets {}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend resized_nets [[$iterm getNet] getName]
+    }
   }
 }
+set touched 0
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
+  set name [$net getName]
+  if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net] && $name ni $resized_nets} {
+    continue
+  }
+  incr touched
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

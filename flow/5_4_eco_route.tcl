@@ -10,8 +10,8 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# Every signal net is routed from the guides that the first route saved,
-# and the nets of the repair from the incremental global route's.
+# The router keeps the first route's wires and routes the nets of the
+# repair from the incremental global route's guides.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -droute_end_iter 8 \
@@ -39,6 +39,15 @@ foreach flavour {L SL} {
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# DATABASE
+# Both databases are written ahead of the extraction, which rewrites every
+# wire in order and drops the router's patch shapes (the M2 end caps at V1).
+# The unchecked one is kept for inspection whether or not the route is clean.
+write_db $build/5_4_eco_route_unchecked.odb
+if {$markers == 0 && $unrouted == 0} {
+  write_db $build/5_4_eco_route.odb
+}
 
 # REPORT
 # Figures before the repair come from the repair stage's report, and those
@@ -76,9 +85,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report_file
 puts [read [open $report_file]]
 
-# The database is kept for inspection whether or not the route is clean.
-write_db $build/5_4_eco_route_unchecked.odb
 if {$markers > 0 || $unrouted > 0} {
   utl::error FLW 82 "The router left $markers markers and $unrouted unrouted nets."
 }
-write_db $build/5_4_eco_route.odb

@@ -104,6 +104,46 @@ one. LVS alone on the new GDS::
 The row left ``signoff/pending``. The views rebuilt from the new GDS match
 the committed LEF and Liberty files byte for byte.
 
+Whole run on the ECO database
+-----------------------------
+
+With the new GDS the whole run was repeated at commit ``88e5591``::
+
+    signoff run signoff/edec.toml -D build=build/edec -j 7 --record
+
+    FAIL  routing      5 of 23 items passed, 5147 s
+            fail rules/Corner_Spacing/M2: 564 in .../routing/violations.txt: _000000_ and _005778_ at 195.399 129.933 um, ...
+            fail rules/Corner_Spacing/M3: 5924 in .../routing/violations.txt: ...
+            fail rules/Corner_Spacing/M4: 2914 in .../routing/violations.txt: ...
+    FAIL  drc          3 of 9 items passed, 2623 s
+            fail rule/V1.M2.EN.2: 29198 of 'enclosure of V1 by M2 on one side : 5nm' at (104.70, 132.11) in edec, ...
+            fail rule/M3.S.6: 1446 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (99.03, 128.82) in edec, ...
+    SIGNOFF FAIL edec (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed, among them lvs (7 of 7), slack (36 of 36),
+electrical, clocks (clock slew 53.3 ps against 60 ps), power
+(111.7 mW at TT, estimate), ir (0.98%, estimate), gatesim, mutants, rtl,
+equiv, crossings and rebuilt. The run wrote its 17 figures to
+``runs/signoff.csv``.
+
+The first V1.M2.EN.2 lies at a flip-flop's clock pin, where a leaf net
+drops from M3 by a stacked VIA23 and VIA12. The GDS holds only the two
+vias' M2 pads, each 5 nm past the cut, and the deck wants more on one
+side. Run C's route had an M2 patch there from the router,
+``NEW M2 ( 104697 132111 ) RECT ( -23 -9 0 9 )``. Its DEF holds 201,042
+such patches in the nets, and the ECO database's none. A test on run C's
+routed database gave the cause: after ``extract_parasitics`` in the same
+session, ``write_def`` writes the wires in order and without a single
+patch. The route step of the ECO stage extracted its new route for its
+report before it wrote the database, so the database, its DEF and the
+GDS lost every patch, and LVS, which compares the GDS with that database,
+could not see it. The router's own marker count, taken before the
+extraction, was zero.
+
+The route step now writes its databases before the extraction, and the
+final stage fails when the DEF's nets hold no patch. That test fails on
+the present ECO DEF (``test`` exit 1) and passes on run C's route.
+
 Own checks
 ----------
 
