@@ -91,9 +91,10 @@ route: grt
 
 # Slew, hold and setup are repaired on extracted parasitics. The extraction
 # runs in a session of its own, because it rewrites the wires and drops the
-# router's patches. The ECO route stage routes the changed nets and keeps
-# the other wires. Setup that the route loses is won back by threshold
-# swaps, which keep every wire (runs/eco_stage.rst).
+# router's patches. The repair stage removes every signal wire and the ECO
+# route stage routes the block again from the saved guides. Setup that the
+# second route loses is won back by threshold swaps, which keep every wire
+# (runs/eco_stage.rst).
 eco: route
 	$(call stage,5_3_eco,$(BUILD)/5_route.odb $(BUILD)/reports/scan_chains.txt flow/5_3_extract.tcl flow/5_3_eco.tcl flow/eco_figures.tcl flow/clock_groups.tcl $(ORFS_INPUTS),$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco_repair.txt $(BUILD)/reports/5_3_eco_scan_chains.txt,$(OPENROAD) flow/5_3_extract.tcl && $(OPENROAD) flow/5_3_eco.tcl)
 	$(call stage,5_4_eco_route,$(BUILD)/5_3_eco.odb $(BUILD)/reports/5_3_eco_repair.txt flow/5_4_eco_route.tcl flow/eco_figures.tcl $(ORFS_INPUTS),$(BUILD)/5_4_eco_route.odb $(BUILD)/reports/5_4_eco_route.txt,THREADS=$(ROUTE_THREADS) openroad -no_splash -no_init -exit -threads $(ROUTE_THREADS) flow/5_4_eco_route.tcl)

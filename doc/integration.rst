@@ -8,8 +8,8 @@ is in *EDEC interface*. Figures below come from the fifth build's run C,
 judged in the run record *Sign-off run on run C*, unless a section names
 another run. The hand-off views are built from run C after the ECO stage
 (run record *ECO stage on the routed database*), whose second route moves
-the figures of run C by a few picoseconds; the whole sign-off run has not
-yet been repeated on it.
+the figures of run C by a few picoseconds. The whole sign-off run on that
+database fails routing and DRC (see Open items).
 
 Hand-off views
 --------------
@@ -256,9 +256,12 @@ Open items
 
 The block is not signed off. These items stand open:
 
-* the whole sign-off run on the ECO database, of which only LVS, slack,
-  electrical, parasitics and corners have run (run record *Sign-off on
-  run C after the ECO stage*);
+* routing and DRC on the ECO database: the ECO stage's route step had
+  extracted its route before it wrote the database, which drops the
+  router's patch shapes, and the sign-off run found 35,724 routing and
+  30,833 DRC violations (run record *Sign-off on run C after the ECO
+  stage*); the GDS and the views of this release come from that database
+  and must be rebuilt once the ECO route has been run again;
 * 77.0 ps of register skew at SS against the project's aim of 60 ps,
   in the sign-off's pending list.
 

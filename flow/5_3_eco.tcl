@@ -104,8 +104,10 @@ close $file
 # Resizing keeps the cell's footprint, so that no cell grows into its
 # neighbours. The scan controls are freed for hold so that the shift paths
 # get buffers too, and hold repair keeps the setup margin on every path.
-# The detailed route that follows also moves wires of nets next to the
-# changed ones, so hold takes 8 ps of margin and slew and capacitance 5%.
+# The whole block is routed again after the repair. On run C that route
+# kept hold where the repair left it and moved setup by up to 18 ps, so hold
+# takes 8 ps of margin, slew and capacitance 5%, and setup is won back by
+# the swap step.
 set slew_margin 5
 set cap_margin 5
 set hold_margin 8
@@ -256,29 +258,26 @@ if {$moved > 0} {
   utl::error FLW 80 "$moved cells that were placed before the repair have moved."
 }
 # NETS TO ROUTE
-# Only the wires of nets whose pins changed, or that reach a resized cell,
-# are removed. The others keep the first route's wires and patches, which
-# the router joins as long as no extraction has rewritten them in this
-# session. The incremental global route gives guides to the changed nets.
-set resized_nets {}
-foreach inst $changed_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend resized_nets [[$iterm getNet] getName]
-    }
-  }
-}
+# Every signal wire is removed and the whole block is routed again from the
+# saved guides. A route that kept the first route's wires stalled at about
+# 1,500 markers, nearly all at the clock nets' double spacing on M1 and M2
+# (runs/eco_stage.rst). The incremental global route gives guides to the
+# nets that the repair changed.
 set touched 0
-set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net] && $name ni $resized_nets} {
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+    incr touched
+  }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  incr touched
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -10,8 +10,8 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# The router keeps the first route's wires and routes the nets of the
-# repair from the incremental global route's guides.
+# Every signal net is routed from the guides that the first route saved,
+# and the nets of the repair from the incremental global route's.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -droute_end_iter 8 \

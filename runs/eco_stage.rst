@@ -3,27 +3,102 @@ ECO stage on the routed database
 
 The ECO stage (``make eco``) runs on the detailed route's database and
 feeds the final stage, so it is part of ``make gds`` and ``make signoff``.
-It has two steps. The repair step (``flow/5_3_eco.tcl``) loads the routed
-database, puts the timer on extracted parasitics, repairs slew,
-capacitance, hold and setup, and places the new cells without moving any
-other. It then removes every signal wire and gives the changed nets new
-guides by an incremental global route. The route step
-(``flow/5_4_eco_route.tcl``) routes the whole block again in a new
-session from the guides that the first route saved, puts the fillers
-back, extracts, and stops with an error if the router leaves markers or
-unrouted nets.
+It has three steps. The repair step (``flow/5_3_extract.tcl``, then
+``flow/5_3_eco.tcl``) extracts the routed database in one session and, in
+a second, puts the timer on that SPEF, repairs slew, capacitance, hold and
+setup, and places the new cells without moving any other. It then removes
+every signal wire and gives the changed nets new guides by an incremental
+global route. The route step (``flow/5_4_eco_route.tcl``) routes the whole
+block again in a new session from the guides that the first route saved,
+writes the database, puts the fillers back, extracts for its report, and
+stops with an error if the router leaves markers or unrouted nets. The
+swap step (``flow/5_5_eco_vt.tcl``) swaps LVT cells to SLVT on paths that
+the second route left short of setup.
 
-The block is routed twice because a router in a new session does not join
-the wires that it reads back from this block's database. The stage's
-earlier form kept the wires of the untouched nets, and on the fourth route
-it left 16,717 nets with a pin that their wires did not reach (below, "Runs
-on the fourth route"). The sign-off command's notes on closing give the
-form used now, every wire removed and the guides kept, as one that routed
-clean with slack within 7 ps of the first route. The cost is a second full
-route, about 3 h at 12 threads.
+An extraction rewrites every wire of its session in order and drops the
+router's patch shapes (section "Patches lost to the extraction"). Until
+this form the repair step extracted in its own session, so the wires that
+the earliest forms kept had lost their patches, and the route step
+extracted before it wrote its database, so the second route lost its
+patches too, which the sign-off run found (``signoff_eco.rst``). A route
+that kept the first route's wires with their patches was tried once
+more, and it failed for another reason (section "Run on run C, wires
+kept"), so the block is still routed twice, about 4 h each at 12 threads.
 
-Run on run C
-------------
+Patches lost to the extraction
+------------------------------
+
+The whole sign-off run on the second route's database failed routing
+(35,724 violations) and drc (29,198 V1.M2.EN.2 and corner spacing), while
+the router had ended with no marker (``signoff_eco.rst``). Run C's routed
+database, read in a new session, gives the cause::
+
+    write_def                                  201,042 RECT patches in the nets
+    extract_parasitics, then write_def         0 RECT patches in the nets
+
+The patches are the router's short M2 and M3 pieces at vias and pin
+access (``NEW M2 ( 104697 132111 ) RECT ( -23 -9 0 9 )``). The route step
+extracted the new route for its report and then wrote the database, so the
+database had none. The repair step had always extracted in its own
+session, so the wires that the earlier forms kept had no patches either,
+which explains the broken nets of the first try and of the fourth route,
+though that was not tested apart from the run below.
+
+The fix:
+
+- ``flow/5_3_extract.tcl`` extracts in a session of its own and the repair
+  reads its SPEF, so the wires of the repair's session keep their
+  patches;
+- the route step writes both databases before its extraction;
+- the final stage fails when the DEF's nets hold no ``RECT``, a test that
+  fails on the second route's DEF and passes on run C's.
+
+In this form the repair step made the same repair as before in 6 min
+52 s::
+
+    [INFO FLW-0081] 82 cells added, 0 resized, 162 nets changed, 114130 wires removed.
+
+The route step, about 4 h, has not been run to its end in this form.
+
+Run on run C, wires kept
+------------------------
+
+With the extraction in its own session, the repair step was run once with
+only the wires of changed nets removed, and the route step kept the rest.
+The repair gave the same 82 cells as before and removed 80 wires::
+
+    [INFO FLW-0081] 82 cells added, 0 resized, 162 nets changed, 80 wires removed.
+
+The router joined the kept wires this time: no net was reported broken.
+But it did not converge, and it stopped in its third pass, about 1 h 45 min
+after pin access, on a pin of an untouched flip-flop::
+
+    [INFO DRT-0199]   Number of violations = 1865.
+    [INFO DRT-0199]   Number of violations = 1539.
+    [ERROR DRT-1231] Pin g_lane\[1\].u_lane.u_words.g_buffer\[0\].stored_word\[48\]$_DFF_P_/SI does not have access point
+
+Of the 1,539 markers after the second pass, 1,429 were metal spacing on
+M1 and M2 at clock nets, which carry the tree's rule of double spacing
+(for example ``clknet_0_g_lane[0].u_lane.u_bits.g_substream[2].entry_clock[0]``
+against ``VDD`` at 9.95 47.26 um on M1). The first route ended with these
+wires and no marker. Why the router in a new session judges them
+differently was not traced. Each pass took about 45 min, as a pass of the
+whole block does, so this form would not have been faster either. The
+pass figures:
+
+======== ============== =================
+pass     markers        time
+======== ============== =================
+pin acc. n/a            about 11 min
+0        1,865          45 min 21 s
+1        1,539          44 min 54 s
+2        stopped        13 min (DRT-1231)
+======== ============== =================
+
+The repair step went back to removing every signal wire.
+
+Run on run C, whole block routed again
+--------------------------------------
 
 The stage ran on run C's routed database (``route_fifth_pass.rst``), with
 the repair at 8 threads and the route at 12, alone on the machine. The
@@ -604,11 +679,13 @@ stopped as it must::
 Failed or not checked
 ---------------------
 
-- Why a router in a new session does not join the wires that it reads
-  back from this block (16,717 broken nets on the fourth route) is still
-  not known. The stage goes round it with a second full route, which
-  costs about 4 h on this machine, so ``make signoff`` from a clean
-  checkout now holds two detailed routes.
+- The second route of the whole block lost its patches to the
+  extraction, so the database, its GDS and the views built from it fail
+  routing and DRC. The stage in its present form has not been run to the
+  end: the repair step ran, and the route step needs about 4 h.
+- Why a router in a new session finds about 1,500 spacing markers at the
+  clock nets' kept wires, which the first route left clean, was not
+  traced.
 - The repair's 8 ps hold margin did not cover the second route's move of
   setup (up to 18 ps on the ring). The threshold swap after the route
   covers setup only; a hold loss of the same size would need another

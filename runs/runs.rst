@@ -368,3 +368,21 @@ Area is standard-cell area without taps.
      - 0 router markers; sign-off routing and drc not run
      - 16,789
      - ``signoff_eco.rst``
+   * - run C after the ECO, whole sign-off run with the fixed GDS stream
+     - sign-off (FAIL on routing and drc: the route step's extraction had dropped the router's patches)
+     - +15.2 (SS, extracted)
+     - 0
+     - +4.9 (FF), +11.7 (SS)
+     - none
+     - 35,724 (sign-off routing), 30,833 (sign-off drc)
+     - 16,789
+     - ``signoff_eco.rst``
+   * - run C, ECO with the first route's wires kept (extraction in its own session)
+     - ECO route, stopped in its third pass by DRT-1231 (pin without access point)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 1,539 (router, after the second pass; 1,429 at clock nets' double spacing on M1 and M2)
+     - 16,789
+     - ``eco_stage.rst``

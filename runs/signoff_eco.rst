@@ -160,11 +160,12 @@ flavour of 33 cells.
 Not done
 --------
 
-* The whole sign-off run on the fixed database. Routing, DRC, power, IR,
-  clocks, gatesim, rtl, mutants, macros, the SDC checks and the record
-  were not run on it, and ``runs/signoff.csv`` still holds run C's
-  figures from before the ECO.
-* ``make signoff`` from a clean checkout, which now holds two detailed
-  routes.
-* The project's fault runs other than the views faults were not run on
-  this layout.
+* The ECO route again with its database written before the extraction,
+  and a sign-off run on that database. Routing and DRC stand in
+  ``signoff/pending`` until then.
+* ``make signoff`` from a clean checkout, which holds two detailed routes.
+  One was started at commit ``011561a`` and stopped at the clock tree
+  stage once the lost patches were found, since its ECO route would have
+  lost them too.
+* The project's own checks and fault runs were not repeated on this
+  database after the whole run; their figures are those listed above.

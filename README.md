@@ -12,25 +12,27 @@ that withdrew the 256x128 shape.
 
 The design is **not signed off**. Run C of the current build (clock gates
 split by strip, M2 and M3 derated in the global route) was routed with no
-marker and taken through the whole sign-off run, which it passed but for
-hold on seven endpoints and one slew pin (`runs/signoff_run_c.rst`). The
-ECO stage then repaired both on its extraction, routed the whole block
-again from the saved guides with no marker, and swapped 35 cells from LVT
-to SLVT where the second route had lost setup (`runs/eco_stage.rst`). On
-that database the flow's timer reads setup +15.2 ps at SS and hold
-+4.1 ps. A whole sign-off run on an earlier form of the swap found 5
-nets without wires and was stopped. On the fixed database only LVS,
-slack, electrical, parasitics and corners have run (`runs/signoff_eco.rst`):
-setup +15.2 ps at SS and hold +4.9 ps at FF (+11.7 ps at SS), with
-slack met in both modes at every corner, and slew and capacitance met.
-LVS finds no open net but 16 M2 shapes of the database missing from the
-GDS stream, which stays open in `signoff/pending`.
+marker and passed the whole sign-off run but for hold on seven endpoints
+and one slew pin (`runs/signoff_run_c.rst`). The ECO stage repaired both
+on its extraction, routed the block a second time and swapped 35 cells
+from LVT to SLVT (`runs/eco_stage.rst`). The whole sign-off run on that
+database passed 27 checks, among them slack in both modes at every corner
+(setup +15.2 ps at SS, hold +4.9 ps at FF), electrical, clocks, LVS, power
+and IR drop, and failed routing and DRC (`runs/signoff_eco.rst`). The
+route step had extracted its route before writing the database, which
+drops every patch shape of the router (29,198 V1 end caps in DRC). The
+ECO stage now extracts in a session of its own and writes its databases
+first, and the final stage fails on a DEF without patches. The ECO route
+has not yet been run again in that form: a try that kept the first
+route's wires stalled at about 1,500 markers and stopped on a pin without
+access point, and the whole-block route takes about 4 h.
 
 Open:
 
-- the whole sign-off run on the ECO database, and `make signoff` from a
-  clean checkout, which now holds two detailed routes of about 4 h each;
-- LVS: 16 M2 shapes missing from the GDS stream of the second route;
+- routing and DRC on the ECO database, in `signoff/pending`, until the ECO
+  route is run again (about 4 h at 12 threads);
+- `make signoff` from a clean checkout, which holds two detailed routes of
+  about 4 h each and takes about 12 h on this machine;
 - register skew, 77.0 ps at SS against the project's aim of 60 ps, in
   `signoff/pending` with its cause;
 - the hold buffers (4,262 cells) are over the aim of 3,000
@@ -43,13 +45,12 @@ unchanged: die 215.136 x 166.320 um, core 210.816 x 162.000 um.
 
 ## Targets and results
 
-Rows whose run is "ECO" come from run C after the ECO stage, the
-database of this commit, through the final stage, the project's own checks
-or the part of the sign-off run that has run on it
-(`runs/signoff_eco.rst`). Rows whose run is "run C" come from the whole
-sign-off run on run C before the ECO, at commit `1cbdb2f`
-(`runs/signoff_run_c.rst`, figures in `runs/signoff.csv`), and have not
-been repeated on the ECO database.
+Rows whose run is "ECO" come from run C after the ECO stage, the database
+built at commit `fd027d9`: from the whole sign-off run on it at commit
+`88e5591` (`runs/signoff_eco.rst`, figures in `runs/signoff.csv`), the
+final stage or the project's own checks. Rows whose run is "run C" come
+from the sign-off run on run C before the ECO, at commit `1cbdb2f`
+(`runs/signoff_run_c.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,22 +58,22 @@ been repeated on the ECO database.
 | hold | no negative slack at any corner | +4.9 ps at FF, +11.7 ps at SS, +12.6 ps at TT, in both modes | ECO |
 | register-port clock | 5000 ps | met, +2,007.6 ps at SS | run C, final stage report |
 | scan shift | 100 MHz | setup met by 5.57 ns at SS; shift simulation through all 20 chains passes | run C, mode `shift`; ECO, `make check-scan-shift-final` |
-| throughput, lowest lane | at least 0.95 bins per cycle | 0.9907 (workload, 10,631 cycles) | run C, sign-off bench |
+| throughput, lowest lane | at least 0.95 bins per cycle | 0.9907 (workload, 10,631 cycles) | ECO, sign-off bench |
 | withdrawn 256x128 shape | none in netlist or GDS | none in the synthesized and final netlists, the GDS, the views and the kit view | ECO, `make checks-final`, views check |
 | latent address to probability | at most 6 cycles | 6 cycles at most in the workload, map-write, register and long/short runs | ECO, `make check-latency` |
 | SLVT share | at most 28% of cells | 0.91% (1,046 of 114,518 cells) | ECO, `make check-vt-final` |
 | outline | 1.3:1, 53% utilization | core 210.816 x 162.000 um, 53.2% at the floorplan, 65.41% after the ECO | floorplan report, ECO `make checks-final` |
 | keep-out, pin sides, macro orientation, layers | as specified | pass on the routed database and the views | ECO, `make check-routed`, views check |
-| static IR drop | at most 2.5% per rail | 0.93% on VDD, 0.98% on VSS (estimate: abstract macros) | run C, sign-off ir |
-| DRC and LVS | no error class beyond a stock block's | DRC pass on run C; LVS fails on 16 M2 shapes of the database missing from the GDS, with no open net (open) on the ECO database (macros as black boxes) | run C drc, ECO lvs |
-| routing | no marker | 0 router markers and no antenna violation after the second route; sign-off routing not yet run on it | ECO |
-| clock and data slew | Liberty and sign-off limits | clock 55.1 ps at TT on run C (limit 60); data slew and capacitance met at every corner in both modes | run C clocks, ECO electrical |
-| register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | 77.0 ps at SS, 51.2 ps at FF (open); port-register skew 35.0 ps at SS on run C against the 55.6 ps limit | ECO, `make check-skew`; run C clocks |
-| power | reported | 111.7 mW at TT on the workload (estimate) | run C, sign-off power |
+| static IR drop | at most 2.5% per rail | 0.93% on VDD, 0.98% on VSS (estimate: abstract macros) | ECO, sign-off ir |
+| DRC and LVS | no error class beyond a stock block's | DRC fails on the ECO database with 30,833 violations (29,198 V1.M2.EN.2) from patches lost to the route step's extraction (open); DRC passed on run C; LVS passes with no open net (macros as black boxes) | ECO, sign-off drc and lvs |
+| routing | no marker | 0 router markers after the second route; the sign-off routing check finds 35,724 violations on the ECO database from the lost patches (open) | ECO, sign-off routing |
+| clock and data slew | Liberty and sign-off limits | clock 53.3 ps at TT (limit 60); data slew and capacitance met at every corner in both modes | ECO, sign-off clocks and electrical |
+| register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | 77.0 ps at SS, 51.2 ps at FF (open); port-register skew 34.6 ps at SS against the 55.6 ps limit | ECO, `make check-skew`; ECO, sign-off clocks |
+| power | reported | 111.7 mW at TT on the workload (estimate) | ECO, sign-off power |
 | lanes and macros | 4 to 8 lanes, 4 macros a lane | 4 lanes, 16 macros | `runs/trial_synthesis.rst` |
 | placed instances | 48,000 estimated; corrected plan at four lanes: about 110,000 before the clock tree, at most 121,000 routed | 119,162 routed | ECO, `make checks` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; of the four survivors, three are proved to change nothing at the ports and one is argued (test plan in the specification) | run C, sign-off mutants |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | run C, sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; of the four survivors, three are proved to change nothing at the ports and one is argued (test plan in the specification) | ECO, sign-off mutants |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | ECO, sign-off coverage |
 
 The requirements estimated about 48,000 placed instances. The design as
 specified does not meet that figure at any lane count: a lane holds about
@@ -107,8 +108,8 @@ which is the project's sign-off and is not part of this repository.
     make place         # synthesis, floorplan and placement into build/edec/
     make gds           # clock tree, routing, ECO repair and second route, final database and GDS (ECO=no leaves the ECO stage out)
     make views         # hand-off views in build/edec/views (doc/integration.rst); LEF and Liberty are also committed in views/
-    make eco           # ECO repair on the routed database's extraction, then the block routed again from the saved guides
-    make signoff       # rebuild to GDS, the whole sign-off run and the project's own checks
+    make eco           # ECO repair on the routed database's extraction, the block routed again from the saved guides, threshold swaps
+    make signoff       # rebuild to the views, the whole sign-off run and the project's own checks
 
 The test command is `make test`; `.ci/run` installs what it needs and calls
 it. Stages keep a hash of their inputs, so a checkout laid anew with the
