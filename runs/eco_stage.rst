@@ -696,5 +696,8 @@ Failed or not checked
   sees those nets as pin loads alone.
 - The latch removal found no latch to take out on run C.
 - The swap step takes every LVT cell on a short path, 35 cells where the
-  resizer needed two. That costs leakage, which was not measured, and
-  the SLVT share stays far under its limit.
+  resizer needed two. Its leakage cost is small: ``report_power`` with
+  the kit's TT Liberty on the second route's database and on the swapped
+  one gives 159.4 and 159.7 uW of standard-cell leakage (65.2 and
+  65.5 uW in combinational cells), beside 2.06 mW in the macros' views.
+  The SLVT share stays far under its limit.
