@@ -147,15 +147,31 @@ the present ECO DEF (``test`` exit 1) and passes on run C's route.
 Own checks
 ----------
 
-On the fixed database: register skew 77.0 ps at SS and 51.2 ps at FF
-(open, 79.0 ps before the ECO), routed utilization 65.41%, 119,162
-instances against the ceiling of 121,000, SLVT share 0.91% (1,046 of
-114,518 cells), views check 36 items with none failing, and ``rebuilt``
-alone 5 of 5 after the views were rebuilt. The scan-shift simulation
-(20 chains), the four-state run, the latency check, the withdrawn-shape
-check and the views faults passed on the database of the stopped run,
-which has the same placement, chains and netlist but for the threshold
-flavour of 33 cells.
+After the whole run, the project's checks and fault runs were run on the
+same database::
+
+    make -k checks-final check-faults check-fault-xprop check-fault-scan-shift check-fault-latency check-fault-views check-fault-skew
+
+    PASS  floorplan check of build/edec/6_final.odb: 47 items, 0 failing
+    PASS  withdrawn macro check: 4 items, 0 failing
+    PASS  slvt share               0.91% of 114518 cells (1046 _SL), at most 28%
+    PASS  latency check of rtl: 4 runs
+    XPROP PASS
+    PASS  scan shift check of build/edec/reports/5_3_eco_scan_chains.txt: 21 items, 0 failing, 249 s
+    PASS  views check of build/edec/views: 36 items, 0 failing
+    FAIL  register skew  77.0 ps at SS against 60.0 ps, latest g_lane[1].u_lane.u_bits.g_substream[0].g_entry[1].data[51]$_DFF_P_/CLK 490.4 ps, ...
+
+Routed utilization is 65.41% and the instance count 119,162 against the
+ceiling of 121,000. Register skew stays in ``signoff/pending``. Every
+planted fault was caught but one: the latency fault run failed because
+its bench, built from scratch, passed the script's 900 s build time-out::
+
+    FAIL  fault not caught: 'bash scripts/check_latency.sh build/checks/faults/latency_rtl build/checks/faults/latency' exited 2 (expected 1), see build/checks/faults/latency.log
+
+The time-out is now 1800 s. The fault run alone then built in about
+16 min and caught the planted fault (1,004 s in all)::
+
+    PASS  fault caught: FAIL  workload         lane 0 word 0 claimed 7 cycles after its address register
 
 Not done
 --------
@@ -167,5 +183,5 @@ Not done
   One was started at commit ``011561a`` and stopped at the clock tree
   stage once the lost patches were found, since its ECO route would have
   lost them too.
-* The project's own checks and fault runs were not repeated on this
-  database after the whole run; their figures are those listed above.
+* The ECO database has not been rebuilt with the fixed flow, so the own
+  checks below ran on the database that lost its patches.
