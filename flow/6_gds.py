@@ -55,6 +55,10 @@ def short_extension(point, limit):
     return bool(point[3]) and int(point[3][0]) < limit
 
 def split_route(words, units):
+    # patch routes (a point and a RECT) have no segment to split
+    if "RECT" in words or "VIRTUAL" in words:
+        return [words], 0
+
     layer = words[0]
     head = [layer]
     index = 1
