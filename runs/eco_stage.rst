@@ -58,7 +58,20 @@ In this form the repair step made the same repair as before in 6 min
 
     [INFO FLW-0081] 82 cells added, 0 resized, 162 nets changed, 114130 wires removed.
 
-The route step, about 4 h, has not been run to its end in this form.
+The route step then ran in this form in 4 h 25 min (15,873 s), of which
+the router took 4 h 05 min, beside a build on three other cores of the
+machine. Each router pass left the same count as in the run below
+(33,410, 4,464, 3,236, 105, 8 and 0 markers), the stage's report equals
+that run's figure for figure, and the swap step swapped the same 35 cells
+(+15.2 ps at SS). The database keeps its patches now: the nets of the
+final DEF hold 199,010 ``RECT`` patches. The GDS stream stopped on the
+first of them, since its rewriter took ``RECT`` for a via name::
+
+    GDS: via RECT in a net's route is not of the form VIAnm
+
+It now passes a patch route through unchanged. The stream then split no
+segment and KLayout joined no path. The sign-off run on this database is
+in ``signoff_eco.rst``.
 
 Run on run C, wires kept
 ------------------------
@@ -679,10 +692,8 @@ stopped as it must::
 Failed or not checked
 ---------------------
 
-- The second route of the whole block lost its patches to the
-  extraction, so the database, its GDS and the views built from it fail
-  routing and DRC. The stage in its present form has not been run to the
-  end: the repair step ran, and the route step needs about 4 h.
+- The stage still routes the whole block a second time, which doubles
+  the time from placement to GDS (about 4 h at 12 threads for each route).
 - Why a router in a new session finds about 1,500 spacing markers at the
   clock nets' kept wires, which the first route left clean, was not
   traced.

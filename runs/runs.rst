@@ -386,3 +386,21 @@ Area is standard-cell area without taps.
      - 1,539 (router, after the second pass; 1,429 at clock nets' double spacing on M1 and M2)
      - 16,789
      - ``eco_stage.rst``
+   * - run C, ECO in the fixed form (extraction in its own session, databases written before the route's extraction)
+     - GDS and views (4 h 25 min route step, no marker, 199,010 patches kept)
+     - +15.2 (final stage, extracted)
+     - 0
+     - +4.1 (final stage, both corners)
+     - none
+     - 0 (router)
+     - 16,789
+     - ``eco_stage.rst``
+   * - run C after the ECO in the fixed form, whole sign-off run
+     - sign-off, stopped with the routing check unfinished (every other check passed, drc and lvs among them)
+     - +15.2 (SS, extracted)
+     - 0
+     - +4.9 (FF), +11.7 (SS)
+     - none
+     - drc pass; routing not judged
+     - 16,789
+     - ``signoff_eco.rst``

@@ -173,15 +173,58 @@ The time-out is now 1800 s. The fault run alone then built in about
 
     PASS  fault caught: FAIL  workload         lane 0 word 0 claimed 7 cycles after its address register
 
+Whole run on the ECO route in its fixed form
+--------------------------------------------
+
+The ECO stage ran again with its extraction in a session of its own and
+its databases written before the route step's extraction
+(``eco_stage.rst``). The router left the same markers pass by pass as in
+the route above, the final stage gave the same slack, and the DEF's nets
+now hold 199,010 patches. The whole run on that database::
+
+    signoff run signoff/edec.toml -D build=build/edec -j 8 --record
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  lvs          7 of 7 items passed, 662 s
+    PASS  slack        36 of 36 items passed, 913 s
+    PASS  clocks       16 of 16 items passed, 2182 s
+    PASS  drc          3 of 3 items passed, 2579 s
+    PASS  mutants      2 of 2 items passed, 2637 s
+
+The routing check had not finished when the run had to stop, 53 minutes
+in. It had checked tile 17 (29 markers, M2 spacing and end-of-line keep-out
+at y 54.990 and 97.956 um, which are its own tile cut lines) and tile 21
+(13 markers, M4 end-of-line at y 25.296 and 59.856 um), split each in
+three and checked the parts again (111, 46, 31 and 24, 10, 11 markers),
+and had started on tile 13. Its verdict, and so the run's, is unknown,
+and ``runs/signoff.csv`` was not rewritten, since the run records only
+at its end.
+
+========================== ====================== ======================
+check                      patches lost (88e5591) fixed form (f4e9ca0)
+========================== ====================== ======================
+routing                    35,724 violations      not finished
+drc                        30,833 violations      pass, 3 of 3
+lvs                        7 of 7                 7 of 7
+slack                      36 of 36               36 of 36
+checks passed              27 of 29               every finished check
+========================== ====================== ======================
+
+The row ``edec:drc`` left ``signoff/pending``. The row ``edec:routing``
+stays, with the reason that the check did not finish. The rebuilt views equal the committed
+ones byte for byte. The GDS stage first stopped on the patches, which its
+DEF rewriter did not know, and now passes them through
+(``eco_stage.rst``).
+
+The project's own checks and fault runs on this database
+(``make -k checks-final`` and the fault targets) gave the same results as
+above: every check passed but register skew (77.0 ps at SS, 51.2 ps at
+FF, listed), and every planted fault was caught, the latency fault
+included.
+
 Not done
 --------
 
-* The ECO route again with its database written before the extraction,
-  and a sign-off run on that database. Routing and DRC stand in
-  ``signoff/pending`` until then.
-* ``make signoff`` from a clean checkout, which holds two detailed routes.
-  One was started at commit ``011561a`` and stopped at the clock tree
-  stage once the lost patches were found, since its ECO route would have
-  lost them too.
-* The ECO database has not been rebuilt with the fixed flow, so the own
-  checks below ran on the database that lost its patches.
+* The routing check on this database, to its end.
+* ``make signoff`` from a clean checkout, which holds two detailed routes
+  and takes about 12 h. It is built in parts (``release_1_0.rst``).

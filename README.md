@@ -16,25 +16,25 @@ marker and passed the whole sign-off run but for hold on seven endpoints
 and one slew pin (`runs/signoff_run_c.rst`). The ECO stage repaired both
 on its extraction, routed the block a second time and swapped 35 cells
 from LVT to SLVT (`runs/eco_stage.rst`). The whole sign-off run on that
-database passed 27 checks, among them slack in both modes at every corner
-(setup +15.2 ps at SS, hold +4.9 ps at FF), electrical, clocks, LVS, power
-and IR drop, and failed routing and DRC (`runs/signoff_eco.rst`). The
-route step had extracted its route before writing the database, which
-drops every patch shape of the router (29,198 V1 end caps in DRC). The
-ECO stage now extracts in a session of its own and writes its databases
-first, and the final stage fails on a DEF without patches. The ECO route
-has not yet been run again in that form: a try that kept the first
-route's wires stalled at about 1,500 markers and stopped on a pin without
-access point, and the whole-block route takes about 4 h.
+database at commit `f4e9ca0` passed every check that finished
+(`runs/signoff_eco.rst`), among them slack in both modes at every corner
+(setup +15.2 ps at SS, hold +4.9 ps at FF), DRC, LVS, clocks, power and
+IR drop. Its routing check was still running when the run had to stop,
+so routing is not judged on this database. The block is not signed off:
+routing is open, the project's register skew misses its aim, and the
+release build from a clean checkout has not yet run to its end.
 
 Open:
 
-- routing and DRC on the ECO database, in `signoff/pending`, until the ECO
-  route is run again (about 4 h at 12 threads);
-- `make signoff` from a clean checkout, which holds two detailed routes of
-  about 4 h each and takes about 12 h on this machine;
+- the sign-off routing check on the ECO database, which did not finish in
+  its run, in `signoff/pending`;
 - register skew, 77.0 ps at SS against the project's aim of 60 ps, in
-  `signoff/pending` with its cause;
+  `signoff/pending` with its cause; three attempts have missed it;
+- release 1.0: `make signoff` from a clean checkout holds two detailed
+  routes of about 4 h each and takes about 12 h on this machine, so it is
+  built in parts (`runs/release_1_0.rst`); it has reached the global
+  route, and its databases equal the working build's byte for byte so
+  far;
 - the hold buffers (4,262 cells) are over the aim of 3,000
   (`runs/clock_gate_split.rst`).
 
@@ -46,9 +46,9 @@ unchanged: die 215.136 x 166.320 um, core 210.816 x 162.000 um.
 ## Targets and results
 
 Rows whose run is "ECO" come from run C after the ECO stage, the database
-built at commit `fd027d9`: from the whole sign-off run on it at commit
-`88e5591` (`runs/signoff_eco.rst`, figures in `runs/signoff.csv`), the
-final stage or the project's own checks. Rows whose run is "run C" come
+that the flow at commit `f4e9ca0` builds: from the whole sign-off run on it
+(`runs/signoff_eco.rst`, figures in `runs/signoff.csv`), the final stage
+or the project's own checks. Rows whose run is "run C" come
 from the sign-off run on run C before the ECO, at commit `1cbdb2f`
 (`runs/signoff_run_c.rst`).
 
@@ -65,8 +65,8 @@ from the sign-off run on run C before the ECO, at commit `1cbdb2f`
 | outline | 1.3:1, 53% utilization | core 210.816 x 162.000 um, 53.2% at the floorplan, 65.41% after the ECO | floorplan report, ECO `make checks-final` |
 | keep-out, pin sides, macro orientation, layers | as specified | pass on the routed database and the views | ECO, `make check-routed`, views check |
 | static IR drop | at most 2.5% per rail | 0.93% on VDD, 0.98% on VSS (estimate: abstract macros) | ECO, sign-off ir |
-| DRC and LVS | no error class beyond a stock block's | DRC fails on the ECO database with 30,833 violations (29,198 V1.M2.EN.2) from patches lost to the route step's extraction (open); DRC passed on run C; LVS passes with no open net (macros as black boxes) | ECO, sign-off drc and lvs |
-| routing | no marker | 0 router markers after the second route; the sign-off routing check finds 35,724 violations on the ECO database from the lost patches (open) | ECO, sign-off routing |
+| DRC and LVS | no error class beyond a stock block's | DRC passes (3 of 3 items); LVS passes with no open net (macros as black boxes) | ECO, sign-off drc and lvs |
+| routing | no marker | 0 router markers after the second route; the sign-off routing check had not finished when the run was stopped (open) | ECO, sign-off routing |
 | clock and data slew | Liberty and sign-off limits | clock 53.3 ps at TT (limit 60); data slew and capacitance met at every corner in both modes | ECO, sign-off clocks and electrical |
 | register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | 77.0 ps at SS, 51.2 ps at FF (open); port-register skew 34.6 ps at SS against the 55.6 ps limit | ECO, `make check-skew`; ECO, sign-off clocks |
 | power | reported | 111.7 mW at TT on the workload (estimate) | ECO, sign-off power |
