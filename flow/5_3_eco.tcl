@@ -258,26 +258,20 @@ if {$moved > 0} {
   utl::error FLW 80 "$moved cells that were placed before the repair have moved."
 }
 # NETS TO ROUTE
-# Every signal wire is removed and the whole block is routed again from the
-# saved guides. A route that kept the first route's wires stalled at about
-# 1,500 markers, nearly all at the clock nets' double spacing on M1 and M2
-# (runs/eco_stage.rst). The incremental global route gives guides to the
-# nets that the repair changed.
+# The wires of nets whose pins changed are removed here, and the
+# incremental global route gives those nets guides. The route stage removes
+# the other wires and routes the whole block.
 set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
-    incr touched
-  }
-}
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
+  set name [$net getName]
+  if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq [net_pins $net]} {
+    continue
+  }
+  incr touched
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -10,8 +10,18 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# Every signal net is routed from the guides that the first route saved,
-# and the nets of the repair from the incremental global route's.
+# Every signal wire is removed and the whole block is routed again, from the
+# guides that the first route saved and, for the nets of the repair, from
+# the incremental global route's. A router in a new session did not accept
+# the first route's wires as they were (runs/eco_stage.rst).
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 89 "$destroyed signal wires removed."
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -droute_end_iter 8 \

@@ -110,6 +110,32 @@ pin acc. n/a            about 11 min
 
 The repair step went back to removing every signal wire.
 
+Mended RTL, wires kept, clock rule taken off
+--------------------------------------------
+
+The try above was repeated on the first route of the mended RTL
+(``port_faults.rst``), this time with the tree's rule of double spacing
+taken off the 424 clock root nets before the route. The repair removed
+the wires of the changed nets only::
+
+    [INFO FLW-0081] 49 cells added, 0 resized, 95 nets changed, 46 wires removed.
+    [INFO FLW-0088] Double-spacing rule taken off 424 clock nets.
+
+The first pass then reached 20% in 1 min 29 s with no violation, so the
+spacing markers of the try above came from that rule. It stopped there,
+on a pin that the repair had not touched::
+
+    [ERROR DRT-1231] Pin g_lane\[3\].u_lane.u_params.g_substream\[2\].stored_word\[49\]$_DFF_P_/SE does not have access point
+
+The pin is a scan enable input of lane 3 on a net whose wire was kept,
+with no new cell within 2 um, the same kind of pin as in the control runs
+of the earlier form (section "Cause and fix"). A pin-access run alone on
+the repair's database (``pin_access``) left 2,496 pins without a
+preferred access point, the count of that control run, most of them macro
+pins. How the first route reached those pins was not traced. The route
+step therefore removes every remaining wire and routes the whole block,
+and the clock root nets keep their rule.
+
 Run on run C, whole block routed again
 --------------------------------------
 
