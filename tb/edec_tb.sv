@@ -841,7 +841,9 @@ module edec_tb;
       fail("rp_ack high while the register port is in reset");
     case (rp_state)
       RP_IDLE: begin
-        if (rp_ack && rp_checks_on && !rp_ack_held_low())
+        // An acknowledge raised at the edge at which the reset takes effect still shows for one cycle, and from a
+        // random start state that flop may hold a 1 with no access behind it, so that cycle is not judged here.
+        if (rp_ack && rp_checks_on && !rp_in_reset())
           fail("rp_ack with no access presented");
       end
       RP_WAIT: begin
