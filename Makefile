@@ -91,8 +91,9 @@ route: grt
 
 # Slew, hold and setup are repaired on extracted parasitics. The extraction
 # runs in a session of its own, because it rewrites the wires and drops the
-# router's patches. The repair stage removes every signal wire and the ECO
-# route stage routes the block again from the saved guides. Setup that the
+# router's patches. The repair stage removes the wires of the nets that it
+# changes, and the ECO route stage removes the rest and routes the block
+# again from the saved guides. Setup that the
 # second route loses is won back by threshold swaps, which keep every wire
 # (runs/eco_stage.rst).
 eco: route

@@ -4,15 +4,10 @@ EDEC integration notes
 EDEC is one hard block, ``edec``, in ASAP7, placed at the integrating level
 as a macro with its own power grid up to M9. These notes give what the
 integrating level needs from the hand-off views. The behaviour at the ports
-is in *EDEC interface*. Figures below come from the fifth build's run C,
-judged in the run record *Sign-off run on run C*, unless a section names
-another run. The hand-off views are built from run C after the ECO stage
-(run record *ECO stage on the routed database*), whose second route moves
-the figures of run C by a few picoseconds. The whole sign-off run on that
-database is in the run record *Sign-off on run C after the ECO stage*.
-Run C is a layout of the RTL before the mend of three port faults (run
-record *Port faults mended in the RTL*). The mended RTL has the same ports,
-and its views will replace the committed ones once its layout is finished.
+is in *EDEC interface*. Figures below come from the layout of the mended
+RTL after the ECO stage, judged in the run record *Sign-off on the layout
+of the mended RTL*, unless a section names another run. The hand-off views
+are built from that layout.
 
 Hand-off views
 --------------
@@ -94,15 +89,15 @@ obstructed, so the monitor must not use M8 or M9 there.
 Power and IR drop
 -----------------
 
-Power is 111.7 mW at TT on the sign-off workload, of which 86.6 mW is
-in the SRAM macros (fourth route; the share was not read on run C). The
+Power is 111.6 mW at TT on the sign-off workload, of which 86.5 mW is
+in the SRAM macros. The
 static drop, from ideal supplies at the 20 M9 pins of each net at 0.7 V,
 is within the limit of 2.5% per rail:
 
 ====  ==============  =======================  =======================
 rail  drop            worst at                 left to the chip's grid
 ====  ==============  =======================  =======================
-VDD   6.51 mV, 0.93%  context store of lane 2  1.57% (11.0 mV)
+VDD   6.50 mV, 0.93%  context store of lane 2  1.57% (11.0 mV)
 VSS   6.88 mV, 0.98%  context store of lane 2  1.52% (10.6 mV)
 ====  ==============  =======================  =======================
 
@@ -113,7 +108,7 @@ Clocks
 ------
 
 Both clocks enter on the south edge. ``clk`` (900 MHz) runs the core, with
-19,796 register clock pins and the macros. ``rp_clk`` (200 MHz) runs the
+19,805 flip-flop clock pins and the macros. ``rp_clk`` (200 MHz) runs the
 register port with 86 registers. The two are asynchronous. The insertion
 delays from the clock pin to the registers are below.
 The means and the port-register spread come from the sign-off run, with a
@@ -123,19 +118,20 @@ from the project's skew check on the same extraction, at SS and FF only.
 ========  ======  ==============  ====  ===============
 clock     corner  min to max      mean  port registers
 ========  ======  ==============  ====  ===============
-clk       SS      413 to 492      422   35
-clk       TT      not measured    319   28
-clk       FF      223 to 274      260   27
-rp_clk    SS      not measured    74    2
-rp_clk    TT      not measured    56    2
-rp_clk    FF      not measured    46    2
+clk       SS      392 to 443      391   24
+clk       TT      not measured    296   17
+clk       FF      209 to 241      243   16
+rp_clk    SS      not measured    94    2
+rp_clk    TT      not measured    71    2
+rp_clk    FF      not measured    58    2
 ========  ======  ==============  ====  ===============
 
 All figures are in ps. The last column is the largest distance of a port
-register (597 on ``clk``, 81 on ``rp_clk``, those that sample or drive a
-port) from the mean. The latest flip-flop on ``clk`` is in lane 1's bit
-buffer and the earliest in the packer, 79.0 ps apart at SS against the
-project's aim of 60 ps (open), and 77.0 ps after the ECO stage. The port budgets in the block's SDC are taken at the
+register (598 on ``clk``, 81 on ``rp_clk``, those that sample or drive a
+port) from the mean. The mean and the flip-flop range are not taken over
+the same pins, so the mean can fall below the range. The latest flip-flop on ``clk``
+is in lane 1's fetch and the earliest in lane 3's ring, 51.0 ps apart at
+SS against the project's aim of 60 ps. The port budgets in the block's SDC are taken at the
 register nearest the mean arrival, so the integrating level balances its
 clock at the block's clock pins against the mean figures.
 
@@ -182,7 +178,7 @@ by the current flow (``reports/scan_chains.txt`` of the global placement):
 =========  ======  ===============================================  ==============
 chains     clock   length (flops)                                   lockup latches
 =========  ======  ===============================================  ==============
-0 to 18    clk     1,042, except chains 0 and 9 with 1,041           21 to 50 a chain, 650 in all
+0 to 18    clk     1,042 or 1,043                                   24 to 45 a chain, 671 in all
 19         rp_clk  86                                                none
 =========  ======  ===============================================  ==============
 
@@ -200,7 +196,7 @@ Timing models
 The Liberty models are written by ``write_timing_model`` from the final
 database and the final extraction, each in a session with only its own
 corner loaded. Mode ``func`` has SS, TT and FF. Mode ``shift`` has FF only,
-since at the tester rate of 10 ns its setup is met by 5.36 ns at SS and
+since at the tester rate of 10 ns its setup is met by 4.73 ns at SS and
 only hold can be at risk across the block's edge.
 
 The models leave out:
@@ -249,7 +245,7 @@ The SRAM macros have LEF abstracts and one typical Liberty view, which
 every corner reads with a 10% derate. So the following figures are
 estimates:
 
-* macro power (86.6 mW of the 111.7 mW) and the IR drop that rests on it;
+* macro power (86.5 mW of the 111.6 mW) and the IR drop that rests on it;
 * every path that starts or ends at a macro pin, in the block's sign-off
   and in the models;
 * DRC and LVS, which see the macros as empty cells.
@@ -259,15 +255,10 @@ Open items
 
 The block is not signed off. These items stand open:
 
-* the layout of the mended RTL from the global route on, its views and
-  its whole sign-off run (run record *Port faults mended in the RTL*);
-* the sign-off routing check on the ECO database, which did not finish
-  in its run (run record *Sign-off on run C after the ECO stage*);
-* 77.0 ps of register skew at SS against the project's aim of 60 ps,
-  in the sign-off's pending list;
-* release 1.0 from a clean checkout, which is built in parts because it
-  takes about 12 h (run record *Release 1.0*).
+* data slew on one net, up to 349.0 ps against 320 ps at FF, and clock
+  pin slew on three pins, 60.8 ps against 60 ps at TT, both after the ECO
+  route, in the sign-off's pending list;
+* release 1.0 from a clean checkout, which is built in parts (run record
+  *Release 1.0*).
 
-The ECO stage repaired the hold and slew misses of run C (-8.2 ps at FF
-on 6 endpoints, -2.1 ps at SS on one, and one scan input at 354.0 ps).
 Beside these, the models lack the derates (see Timing models).

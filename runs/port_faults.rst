@@ -197,11 +197,78 @@ short paths between 10 and 20 ps. It was stopped before it ended, as its
 buffers would have taken the block over the routed instance limit, and the
 margin stays at 10 ps.
 
-Not run
--------
+Detailed route and ECO stage
+----------------------------
 
-The detailed route, the ECO stage, the final stage, the GDS, the views,
-the whole sign-off run and the project's final checks have not run on the
-mended RTL. A detailed route takes about 4 h and the ECO route as long, so
-they did not fit in the time left. Every layout figure of the README that
-names the ECO database comes from the layout before the mend.
+``make gds`` then ran from the global route on, at 12 router threads and
+8 for the other stages. This machine routes faster than the one of run C.
+The first route took 1 h 31 min, and its passes left about what run C's
+did:
+
+======== ============== ============== =================
+pass     markers        run C          time
+======== ============== ============== =================
+0        33,009         33,268         20 min 24 s
+1        4,182          4,492          27 min 18 s
+2        2,963          3,049          21 min 26 s
+3        137            143            14 min 07 s
+4        0              6              2 min 25 s
+======== ============== ============== =================
+
+The ECO repair (4 min 09 s) read the first route's extraction::
+
+    worst slack max 7.6
+    worst slack min 1.7
+    [INFO FLW-0086] 1 clock nets over 75 ps at SS, 1 clock buffers added.
+    [INFO RSZ-0038] Inserted 6 buffers in 5 nets.
+    [INFO RSZ-0046] Found 40 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 42 hold buffers.
+    [INFO FLW-0081] 49 cells added, 0 resized, 95 nets changed, 46 wires removed.
+
+Hold was met before the repair (+1.7 ps), and the 40 endpoints are those
+under its 8 ps margin. The stitch of the mended RTL put no lockup latch
+after a reset synchronizer, so none was taken out. A first ECO route that
+kept the first route's wires stopped on DRT-1231 (``eco_stage.rst``,
+section "Mended RTL, wires kept, clock rule taken off"), and the route
+step again removes every wire and routes the whole block. That route took
+1 h 33 min and ended with no marker (33,154, 4,309, 3,164, 185, 3, 1, 1
+and 0 markers after its passes) and no antenna violation. The swap step
+found no path within its 3 ps margin and swapped no cell.
+
+========================== ============ ============ ============
+figure (flow's timer)      first route  ECO route    final stage
+========================== ============ ============ ============
+setup WNS, SS (ps)         +7.6         +10.9        +10.9
+setup TNS, SS (ps)         0.0          0.0          0.0
+hold WNS, both corners     +1.7         +5.0         +5.0
+max slew violations        57           23           23
+worst clock pin, SS (ps)   82.5         82.6         n/a
+buffers (BUF, HB)          12,909       12,958       n/a
+cells without fillers      119,499      119,548      119,548
+router markers             0            0            n/a
+========================== ============ ============ ============
+
+Hold is taken with ``scan_en`` and ``test_mode`` free.
+
+The 23 slew violations after the ECO route are the inputs of one net,
+``net11106``, which a ``BUFx12`` at 18.4 x 99.9 um drives to 58 NAND
+gates spread over 17 x 23 um of lane 0's strip. They read up to
+349.0 ps against the 320 ps limit at SS. On the first route's extraction
+the same inputs read up to 315.4 ps, and the 57 violations there lay on
+other nets, which the repair buffered. With its 5% margin the repair
+works to 304 ps, so ``net11106`` was inside the margin on the extraction,
+yet the repair left it as it was. Why was not traced. The second route's
+wire then put it over the limit. The item is in ``signoff/pending``.
+
+Sign-off
+--------
+
+The whole sign-off run on this layout, the project's final checks and
+what failed are in ``signoff_mended.rst``. ``make -k checks-final``
+passed on the same build: routed floorplan and instance count (119,548
+against 121,000), withdrawn shape, threshold share (0.82% SLVT), four-state
+run, latency (6 cycles at most), scan shift through all 20 chains, the
+eight-lane merge run, the views check, and register skew (51.0 ps at SS,
+31.3 ps at FF, against the aim of 60 ps).
+
+The layout picture of the final stage is ``layout.png``.

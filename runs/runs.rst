@@ -413,3 +413,30 @@ Area is standard-cell area without taps.
      - not routed
      - 13,734 (synthesis)
      - ``port_faults.rst``
+   * - mended RTL, first route
+     - detailed route (1 h 31 min at 12 threads, no marker)
+     - +7.6 (extracted, flow's timer)
+     - 0
+     - +1.7 (both corners, extracted)
+     - none
+     - 0 (router)
+     - not recorded
+     - ``port_faults.rst``
+   * - mended RTL, ECO with the first route's wires kept and the clock rule taken off
+     - ECO route, stopped at 20% of its first pass by DRT-1231 (pin without access point), 0 markers until then
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 (router, at 20%)
+     - not recorded
+     - ``eco_stage.rst``
+   * - mended RTL after the ECO stage, whole sign-off run
+     - sign-off: 26 checks passed; gatesim (bench) and clocks failed; electrical open
+     - +10.9 (SS, extracted)
+     - 0
+     - +5.0 (FF), +11.7 (SS)
+     - none
+     - drc pass; routing 0 violations
+     - 16,878
+     - ``signoff_mended.rst``
