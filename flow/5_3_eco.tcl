@@ -118,10 +118,10 @@ global_route -start_incremental
 # CLOCK LEAVES
 # The limit on clock-pin slew is 60 ps at TT, and these pins read about
 # 1.44 times their TT slew at SS. Where a clock pin reads over 75 ps at SS,
-# the sinks of its net that lie more than 15 um from the driver are moved
-# to a copy of the leaf buffer placed among them, since the slew comes from
-# the long wire rather than from the load. A copy keeps the number of
-# stages. A buffer added behind the old one made the far sinks the latest
+# the sinks of its net that lie more than 15 um from the driver are moved,
+# in groups that fit in 15 um, to copies of the leaf buffer placed among
+# them, since the slew comes from the long wire rather than from the load.
+# A copy keeps the number of stages. A buffer added behind the old one made the far sinks the latest
 # of the domain (88.1 ps of register skew on the global route's estimate,
 # against 59.7 ps with the copy).
 source [file join [file dirname [info script]] clock_groups.tcl]
@@ -131,6 +131,36 @@ set clock_slew_limit 75.0
 # inserted buffer crashes the resizer (signal 8 in pointOffMacro).
 check_placement
 set near_distance [ord::microns_to_dbu 15]
+set group_size [ord::microns_to_dbu 15]
+
+# Sinks are halved across the longer side of their box until each group
+# fits in a square of the given size.
+proc sink_groups {iterms size} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || ($width <= $size && $height <= $size)} {
+    return [list $iterms]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index $index $keyed] {
+    lappend sorted [lindex $entry 0]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [sink_groups [lrange $sorted $half end] $size]]
+}
 set slow_nets [dict create]
 foreach entry [clock_pin_slews] {
   lassign $entry slew pin
@@ -157,33 +187,15 @@ foreach net [dict values $slow_nets] {
   }
   lassign [$driver getAvgXY] found driver_x driver_y
   set far_iterms {}
-  set sum_x 0.0
-  set sum_y 0.0
   foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $near_distance} {
       lappend far_iterms $iterm
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
     }
   }
   if {[llength $far_iterms] == 0} {
     utl::warn FLW 85 "Clock net [$net getName] has no sink beyond 15 um and is left as it is."
     continue
-  }
-  # The copy goes on the far sink nearest their centre, because the centre
-  # itself can fall on a wall when the sinks lie on both sides of it.
-  set count [llength $far_iterms]
-  set centre_x [expr {$sum_x / $count}]
-  set centre_y [expr {$sum_y / $count}]
-  set best_distance ""
-  foreach iterm $far_iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best_distance $distance
-      set location [list $x $y]
-    }
   }
   set leaf [$driver getInst]
   set master [$leaf getMaster]
@@ -191,26 +203,58 @@ foreach net [dict values $slow_nets] {
     utl::warn FLW 87 "Clock net [$net getName] is driven by [$master getName], not a buffer, and is left as it is."
     continue
   }
-  set name eco_clock_$clock_buffers
-  set copy [odb::dbInst_create $block $master $name]
-  $copy setLocation {*}$location
-  $copy setPlacementStatus PLACED
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+
+  # Each group of far sinks gets a copy of its own, placed on the sink
+  # nearest the group's centre, because the centre itself can fall on a
+  # wall. A single copy for far sinks spread over 36 um read as slow as the
+  # leaf before it.
+  foreach group [sink_groups $far_iterms $group_size] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
+    set count [llength $group]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set best_distance ""
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+        set location [list $x $y]
+      }
+    }
+    set name eco_clock_$clock_buffers
+    set copy [odb::dbInst_create $block $master $name]
+    $copy setLocation {*}$location
+    $copy setPlacementStatus PLACED
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr clock_buffers
   }
-  set copy_net [odb::dbNet_create $block ${name}_net]
-  $copy_net setSigType CLOCK
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  foreach iterm $far_iterms {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  incr clock_buffers
 }
 utl::info FLW 86 "[dict size $slow_nets] clock nets over [format %.0f $clock_slew_limit] ps at SS, $clock_buffers clock buffers added."
 
+# DATA SLEW
+# The repair works to 85% of the Liberty limit of 320 ps, because
+# repair_design counts only pins over the limit that it is given, and the
+# second route raised one net by 11% over the first route's extraction
+# (runs/signoff_mended.rst).
+set_max_transition 272 [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match_cell_footprint -verbose

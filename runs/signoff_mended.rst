@@ -131,3 +131,24 @@ survivor here. Why the proof did not close was not traced. This run
 shared the machine with the fault runs of the project's checks. The other
 survivors are the three of ``port_faults.rst``. The whole sign-off run
 has not been repeated with the changed bench.
+
+Next form of the ECO repair
+---------------------------
+
+The repair now works to 272 ps (85% of the slew limit) by
+``set_max_transition`` ahead of ``repair_design``, and splits the far
+sinks of a slow clock leaf into groups that fit in 15 um, with a copy of
+the leaf buffer for each group. A trial of the repair alone on the first
+route's database and extraction (scratch build folder, not routed)
+gave::
+
+    [INFO FLW-0086] 1 clock nets over 75 ps at SS, 2 clock buffers added.
+    [INFO RSZ-0034] Found 13 slew violations.
+    [INFO RSZ-0038] Inserted 16 buffers in 13 nets.
+    [INFO RSZ-0046] Found 44 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 44 hold buffers.
+    [INFO FLW-0081] 62 cells added, 3 resized, 119 nets changed, 57 wires removed.
+
+against 49 cells added in the form that was routed. The ECO route of this
+form, the stages after it and a whole sign-off run have not run yet, so
+whether it clears both slew items is not known.
