@@ -40,9 +40,11 @@ change to the ECO repair and another ECO route.
 
 Open:
 
-- the ECO repair: slew repair to a margin under the limit, and clock leaf
-  copies that keep their far sinks within reach, then the ECO route
-  (about 1 h 40 min on this machine) and a whole sign-off run;
+- the ECO repair's present form, which repairs slew to 85% of the limit
+  and splits a slow clock leaf's far sinks into 15 um groups, has been
+  tried on the first route but not routed: its ECO route (about 1 h 40 min
+  on this machine) and a whole sign-off run are next
+  (`runs/signoff_mended.rst`);
 - release 1.0: built in parts from a clean clone of commit `172c2e8`,
   whose first part reached the global route with databases equal to the
   working build's byte for byte (`runs/release_1_0.rst`);
