@@ -152,3 +152,22 @@ gave::
 against 49 cells added in the form that was routed. The ECO route of this
 form, the stages after it and a whole sign-off run have not run yet, so
 whether it clears both slew items is not known.
+
+Fault runs of the project's checks
+----------------------------------
+
+``make -k check-faults check-fault-xprop check-fault-scan-shift
+check-fault-latency check-fault-views check-fault-skew`` ran on this
+build with the changed bench. Every damaged input that ran was caught (13
+faults of the floorplan, scan, withdrawn-shape, threshold, views and skew
+checks, and the four-state run without a reset). The latency fault run
+did not run: its bench build of the damaged RTL stopped on the script's
+30 min time-out twice, once beside other runs and once alone on the
+machine::
+
+    make[1]: *** [/opt/sim/share/verilator/include/verilated.mk:283: Vedec_tb___024root__0.o] Terminated
+    FAIL  latency: the bench does not build, see build/checks/faults/latency/build.log
+
+So the latency check was not seen to fail on a bad input in this session,
+and ``check-fault-latency`` stands as a miss. Why the build is now slower
+than the time-out was not traced.

@@ -49,7 +49,10 @@ Open:
   whose first part reached the global route with databases equal to the
   working build's byte for byte (`runs/release_1_0.rst`);
 - the hold cells (4,101 at the global route) are over the aim of 3,000
-  (`runs/port_faults.rst`).
+  (`runs/port_faults.rst`);
+- `make check-fault-latency` fails: its bench build of the damaged RTL
+  stopped on the script's 30 min time-out twice, so the latency check was
+  not seen to fail on a bad input in this build (`runs/signoff_mended.rst`).
 
 The RTL was frozen at commit `5d5b1e7` and changed since at `987bc21`,
 because the sign-off rtl check could not read its gated register arrays
