@@ -208,7 +208,9 @@ through a skid buffer at the east edge. Each stage grants round-robin by
 lane tag among the word from the west, which can belong to any lane west of
 the stage, and the words of its strip's own lanes. A lane served in the
 current round waits until no waiting candidate is left unserved, and a new
-round then starts.
+round then starts. A word can therefore wait a whole round, so each lane
+has five output places: one for the word that each substream assembles,
+claimed at its first latent, and two for finished words.
 
 Memories
 --------
@@ -471,8 +473,10 @@ sign-off takes at most twelve runs, so several requirements share a run.
        while the refill chunk is missing, the lane idle after
        ``lat_last``, the next job taken and bit-exact. The lanes' word
        counts at the port within 3 of each other while every lane has
-       words left, which ``BENCH_LANES=8 scripts/bench.sh`` also checks at
-       eight lanes in ``make signoff``.
+       words left. ``BENCH_LANES=8 scripts/bench.sh`` checks the word
+       counts and the ``zeros`` floor at eight lanes in ``make signoff``,
+       where the lanes together finish about one word a cycle, as many as
+       the port takes.
    * - ``test=corner_cases``
      - Cases ``outlier``, ``saturate``, ``rewrite_a``, ``rewrite_b`` and
        ``clamp`` (blends at the top of the ten-bit range).
@@ -500,18 +504,16 @@ The reset requirements are covered as follows.
        (both)
 
 Only the first word of a timed job is checked for its cycle, because the
-number of finished words a lane holds for the packer is not specified. A
-lane that finishes two words within a few cycles waits for an output place
-even with ``lat_ready`` high, so later words of the same jobs leave up to a
-few cycles late.
+number of finished words a lane holds for the packer is left open at the
+ports. Later words of a job can leave a few cycles late while the merge
+serves other lanes.
 
-The ``zeros`` case passes its floor at 0.907 to 0.910 bins per cycle. Its
-three substreams finish eight-bin words in consecutive slots, so a lane
-waits for an output place although ``lat_ready`` stays high, about 170 of
-2,250 cycles on lanes 1 to 3 and 85 on lane 0. Lane 0 loses about 90 more
-cycles because the next word's latent-0 table read can only be granted in
-the latent-7 slot, three cycles before the claim, and arrives one cycle
-late.
-The Lane section lists the first as a stall cause but not the second, and
-a workload rich in zero latents would fall below the figure goal of 0.95.
-Both are open.
+The ``zeros`` case passes its floor at 0.944 bins per cycle on the slowest
+lane at four lanes and 0.942 at eight. A lane can hold two finished words
+while its three substreams assemble the next ones, so the ring waits for
+an output place on at most 6 of about 2,160 busy cycles, although the
+substreams finish their words in consecutive slots. Every lane loses about
+92 cycles because the next word's latent-0 table read can only be granted
+in the latent-7 slot, three cycles before the claim, and arrives one cycle
+late. The Lane section does not list this stall cause, and a workload rich
+in zero latents falls below the figure goal of 0.95. It is open.

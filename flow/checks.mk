@@ -20,13 +20,13 @@ CHECK_FINAL_GDS ?= $(BUILD)/6_final.gds
 CHECK_KIT ?= build/kit
 
 .PHONY: checks checks-final check-floorplan check-gpl check-placed check-routed check-scan check-withdrawn \
-        check-withdrawn-final check-vt check-vt-final check-xprop check-latency check-scan-shift-final check-merge-lanes8 check-faults check-fault-xprop check-fault-latency ci
+        check-withdrawn-final check-vt check-vt-final check-xprop check-latency check-scan-shift-final check-bench-lanes8 check-faults check-fault-xprop check-fault-latency ci
 
 checks: check-floorplan check-gpl check-scan check-scan-shift check-withdrawn check-vt check-xprop
 
 # On the routed database, for the whole sign-off run. The chains there carry
 # the hold buffers of the shift paths.
-checks-final: check-routed check-withdrawn-final check-vt-final check-xprop check-latency check-scan-shift-final check-merge-lanes8
+checks-final: check-routed check-withdrawn-final check-vt-final check-xprop check-latency check-scan-shift-final check-bench-lanes8
 
 check-scan-shift-final:
 	$(MAKE) check-scan-shift CHECK_SCAN_DB=$(CHECK_FINAL_DB) CHECK_SCAN_LIST=$(FINAL_SCAN_LIST) SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift_final
@@ -35,8 +35,8 @@ check-scan-shift-final:
 check-latency:
 	$(LISTED) latency -- bash scripts/check_latency.sh
 
-# Merge round-robin at eight lanes, in a bench build of its own
-check-merge-lanes8:
+# Merge round-robin and the zeros floor at eight lanes, in a bench build of its own
+check-bench-lanes8:
 	BENCH_LANES=8 bash scripts/bench.sh
 
 # Four-state simulation: no control output unknown after reset

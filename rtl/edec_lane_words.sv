@@ -29,8 +29,13 @@ module edec_lane_words (
 );
 
   localparam int SUBSTREAMS = 3;
-  localparam int BUFFER     = 3;
-  localparam int WORDS      = BUFFER + 1;
+  localparam int BUFFER     = 4;
+  localparam int WORDS      = BUFFER + 1;  // three in assembly, two finished
+
+  // Two finished words can wait for the packer while every substream
+  // assembles its next one. The substreams finish their words in
+  // consecutive cycles and the merge takes one word of a lane a round, so
+  // with one place fewer the ring stalls when several lanes finish together.
 
   logic test_enable;
 
@@ -148,8 +153,8 @@ module edec_lane_words (
   // OUTPUT FIFO
   // The output register is the head, and the buffer behind it is a ring of gated entries.
   logic [136:0] buffer [BUFFER];
-  logic [1:0]   buffer_head;
-  logic [1:0]   buffer_tail;
+  logic [2:0]   buffer_head;
+  logic [2:0]   buffer_tail;
   logic [2:0]   buffer_count;
   logic         leave;
   logic         out_free;
@@ -178,7 +183,7 @@ module edec_lane_words (
 
     edec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (buffer_push & (buffer_tail == 2'(entry))),
+      .enable      (buffer_push & (buffer_tail == 3'(entry))),
       .test_enable (test_enable),
       .gated_clk   (entry_clock)
     );
@@ -194,15 +199,15 @@ module edec_lane_words (
 
   always_ff @(posedge clk) begin
     if (rst | job_clear) begin
-      buffer_head  <= 2'd0;
-      buffer_tail  <= 2'd0;
+      buffer_head  <= 3'd0;
+      buffer_tail  <= 3'd0;
       buffer_count <= 3'd0;
     end else begin
       if (buffer_push) begin
-        buffer_tail <= (buffer_tail == 2'(BUFFER - 1)) ? 2'd0 : buffer_tail + 2'd1;
+        buffer_tail <= (buffer_tail == 3'(BUFFER - 1)) ? 3'd0 : buffer_tail + 3'd1;
       end
       if (buffer_pop) begin
-        buffer_head <= (buffer_head == 2'(BUFFER - 1)) ? 2'd0 : buffer_head + 2'd1;
+        buffer_head <= (buffer_head == 3'(BUFFER - 1)) ? 3'd0 : buffer_head + 3'd1;
       end
       buffer_count <= buffer_count + {2'b00, buffer_push} - {2'b00, buffer_pop};
     end

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 # BENCH_LANES builds the design and bench at another lane count, in a build folder of its own, from copies of
 # rtl/edec.sv and tb/edec_tb.sv whose LANES is that count. The runs in design.json are written for four lanes; at
-# another count only the merge check of long_short is given unless runs are named.
+# another count only the merge and zeros parts of long_short are given unless runs are named.
 lanes=${BENCH_LANES:-4}
 build=build/tb
 sources=(tb/edec_tb.sv rtl/models/*.sv rtl/*.sv)
@@ -32,7 +32,7 @@ if [ ${#runs[@]} -eq 0 ]; then
   if [ "$lanes" = 4 ]; then
     mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
   else
-    runs=("+test=long_short +only=merge")
+    runs=("+test=long_short +only=merge" "+test=long_short +only=zeros")
   fi
 fi
 

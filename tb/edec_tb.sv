@@ -2246,16 +2246,21 @@ module edec_tb;
       report_rates(case_lanes(), {names[i], "_lane_bins_per_cycle"});
     end
 
-    // Words of eight one-bin latents need a table read in nearly every slot and give the substreams equal word lengths.
+    test_zeros();
+    test_start_timing();
+    test_last_refill();
+    test_merge();
+  endtask
+
+  // Words of eight one-bin latents need a table read in nearly every slot and give the substreams equal word lengths.
+  // At eight lanes the lanes together finish about one word a cycle, as many as the port takes.
+  task automatic test_zeros();
     load_case("zeros");
     write_config();
     ensure_table();
     run_case_job(case_lanes(), 2);
-    report_rates(case_lanes(), "");
+    report_rates(case_lanes(), "zeros_lane_bins_per_cycle");
     check_full_rate(case_lanes());
-    test_start_timing();
-    test_last_refill();
-    test_merge();
   endtask
 
   // TEST: START TIMING
@@ -2606,10 +2611,12 @@ module edec_tb;
       if (!$value$plusargs("case=%s", name)) name = "short";
       test_rst_min(name);
     end else if (test_name == "long_short") begin
-      // +only=merge gives the merge check alone, for builds at another lane count
+      // +only=merge and +only=zeros give one part alone, for builds at another lane count
       if (!$value$plusargs("only=%s", name)) name = "";
       if (name == "merge")
         test_merge();
+      else if (name == "zeros")
+        test_zeros();
       else if (name == "")
         test_long_short();
       else
