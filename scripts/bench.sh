@@ -46,7 +46,7 @@ kit=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 grep -q "module ICGx1_ASAP7_75t_L" "$build/kit_icg.v"
 
 # BUILD
-verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+verilator --binary --timing -j 4 -MAKEFLAGS "-f $PWD/scripts/edec_tb.mk" -Wno-fatal --timescale 1ns/1ps \
   --top-module edec_tb -Mdir "$build/obj" -o edec_tb \
   "${sources[@]}" "$build/kit_icg.v" > "$build/build.log" 2>&1 || {
   tail -30 "$build/build.log"

@@ -44,8 +44,8 @@ if ! grep -q "module ICGx1_ASAP7_75t_L" "$build/kit_icg.v"; then
 fi
 
 # BUILD
-# A build from scratch takes over 15 minutes on the project's machine.
-if ! timeout 1800 verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+# A build from scratch takes about a minute on the project's machine.
+if ! timeout 1800 verilator --binary --timing -j 4 -MAKEFLAGS "-f $PWD/scripts/edec_tb.mk" -Wno-fatal --timescale 1ns/1ps \
     --top-module edec_tb -Mdir "$build/obj" -o edec_tb \
     tb/edec_tb.sv "$rtl"/models/*.sv "$rtl"/*.sv "$build/kit_icg.v" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
