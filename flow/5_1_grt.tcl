@@ -50,6 +50,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_timing.rpt
 
+# The legalization above took lane 1's blend paths from +5.1 ps to -60.2 ps
+# (38 endpoints) on the five-place RTL, through one 45-load net of the ring,
+# so setup is repaired again on the legal placement.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_final.rpt
+
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

@@ -440,3 +440,30 @@ Area is standard-cell area without taps.
      - drc pass; routing 0 violations
      - 16,878
      - ``signoff_mended.rst``
+   * - fifth output place a lane (zeros rate), synthesis
+     - synthesis
+     - +92.1 (no wires)
+     - 0
+     - -20.1 (no wires, FF)
+     - none
+     - none
+     - 13,771
+     - ``zeros_places.rst``
+   * - five-place RTL, global route before the last setup repair
+     - global route (route started and stopped)
+     - -60.2
+     - -1,596
+     - +8.8 (FF, estimate)
+     - none
+     - not routed
+     - not recorded
+     - ``zeros_places.rst``
+   * - five-place RTL, global route with setup repaired after the legalization
+     - global route
+     - +5.1
+     - 0
+     - +8.8 (FF, estimate)
+     - none
+     - not routed
+     - not recorded
+     - ``zeros_places.rst``
