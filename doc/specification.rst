@@ -290,6 +290,10 @@ standard-cell area over the core less the macros and the keep-out:
   2.16 um grid of rows and tracks: core 210.816 x 162.000 um, die
   215.136 x 166.320 um, utilization 53.5% at the floorplan.
 
+The outline was fixed at RTL freeze. The present RTL, with five output
+places a lane, synthesizes to 13,771 um2 and fills 53.7% of the same
+outline.
+
 Each lane's macros form a wall flush with the north edge: map bank 0, map
 bank 1, table and context store, 133.6 um tall, which leaves a band of
 28.4 um of rows under every wall. The walls stand back to back in two

@@ -93,8 +93,14 @@ Synthesis of the fixed RTL gave 105,859 cells and 13,771.5 um2, against
 Layout of the five-place RTL
 ----------------------------
 
-The block was laid out again from synthesis with the flow at commit
-``58fdc1b``. The tree stage ended at +8.2 ps setup and +9.4 ps hold, with
+The block was laid out again from synthesis, built by the flow at commit
+``5daddf0`` (the stages up to the tree have the same inputs at
+``58fdc1b``). The placement stage's picture, written by
+``flow/layout_png.py``, is below.
+
+.. image:: zeros_places_place.png
+
+The tree stage ended at +8.2 ps setup and +9.4 ps hold, with
 118,242 instances. The global-route stage then reported::
 
     instances           119087

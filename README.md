@@ -8,88 +8,86 @@ interleaved substreams per lane at one bin per cycle, and returns signed
 ASAP7 at 900 MHz, with four lanes and 16 SRAM macros on the memory release
 that withdrew the 256x128 shape.
 
-![routed layout](runs/layout.png)
+![placement of the present RTL](runs/zeros_places_place.png)
 
 The design is **not signed off**. The RTL was changed at commits
 `84758ea` and `3e075d7` to mend three faults at the ports: a table write
 that a core reset could make run twice, a lane left busy after its last
 word while a chunk of final refill bits was missing, and a merge that gave
 the lanes west of a stage less than their share (`runs/port_faults.rst`).
-The mended RTL has been laid out from an empty build folder through the
-first route, the ECO stage and its second route, built by the flow at
-commit `24c98ef`. The whole sign-off run on that layout
-(`runs/signoff_mended.rst`) passed 26 checks, among them slack in both
-modes at every corner, routing, DRC, LVS, crossings, IR drop and mutants.
-It failed on three:
+The round-robin merge of that change slowed case `zeros`, and at eight
+lanes its slowest lane fell to 0.8924 bins per cycle against the 0.9
+floor. Commit `f275112` gives each lane a fifth output place, so a lane
+holds two finished words while its substreams assemble the next ones, and
+the slowest lane now reads 0.9420 at eight lanes and 0.9438 at four
+(`runs/zeros_places.rst`).
 
-- data slew on one net, up to 349.0 ps against 320 ps at FF (23 pins,
-  all inputs of `net11106`), which the ECO repair left because its slew
-  repair takes only pins over the limit, and the second route raised it
-  by 11%;
-- clock pin slew, 60.8 ps at TT against 60 ps on 3 pins, all on the one
-  clock leaf copy that the ECO repair made;
-- the gate-level runs of the final netlist from one random start state,
-  where the bench judged an acknowledge in the cycle after the port's
-  reset takes effect, which the interface allows. The bench now leaves
-  that cycle to its reset checks, and a run of bench, coverage, mutants
-  and gate-level checks on the same layout passes (mutants 28 of 30 there,
-  since one mutant that the whole run proved equivalent was not proved).
-
-Both slew items are in `signoff/pending` with their cause. They need a
-change to the ECO repair and another ECO route.
+The present RTL is being laid out from an empty build folder with the
+flow at commit `5daddf0`. It has reached the global route (+5.1 ps setup
+at SS, +8.8 ps hold at FF, both estimates, no overflow), and its first
+detailed route is running. Its ECO stage, second route and whole sign-off
+run are still to come. The layout of the four-place RTL before this change
+(`runs/signoff_mended.rst`) passed 26 sign-off checks and failed on data
+slew on one net, on clock pin slew on one ECO leaf copy and on a bench
+fault since mended. Its figures are given below only where they are
+marked as such, because they are not figures of the present RTL.
 
 Open:
 
-- the ECO repair's present form, which repairs slew to 85% of the limit
-  and splits a slow clock leaf's far sinks into 15 um groups, has been
-  tried on the first route but not routed: its ECO route (about 1 h 40 min
-  on this machine) and a whole sign-off run are next
-  (`runs/signoff_mended.rst`);
-- release 1.0: built in parts from a clean clone of commit `172c2e8`,
-  whose first part reached the global route with databases equal to the
-  working build's byte for byte (`runs/release_1_0.rst`);
-- the hold cells (4,101 at the global route) are over the aim of 3,000
-  (`runs/port_faults.rst`);
-- `make check-fault-latency` fails: its bench build of the damaged RTL
-  stopped on the script's 30 min time-out twice, so the latency check was
-  not seen to fail on a bad input in this build (`runs/signoff_mended.rst`).
+- the layout of the present RTL through the ECO stage, its second route
+  (about 1 h 40 min on this machine) and the whole sign-off run; the ECO
+  repair's present form, which repairs slew to 85% of the limit and splits
+  a slow clock leaf's far sinks into 15 um groups, runs there for the
+  first time;
+- the two slew rows in `signoff/pending`, which give the four-place
+  layout's figures until the present layout is signed off;
+- release 1.0: a clean clone of commit `172c2e8` reached the global route
+  with databases equal to the working build's byte for byte
+  (`runs/release_1_0.rst`), but that commit predates the fifth output
+  place, so the release must be built again from the present commit;
+- the hold cells (4,125 at the global route) are over the aim of 3,000
+  (`runs/zeros_places.rst`).
 
 The RTL was frozen at commit `5d5b1e7` and changed since at `987bc21`,
 because the sign-off rtl check could not read its gated register arrays
-(`runs/signoff_placed.rst`), and at `84758ea` and `3e075d7` for the port
-faults. The outline that the 53% rule gives is unchanged: die 215.136 x
-166.320 um, core 210.816 x 162.000 um.
+(`runs/signoff_placed.rst`), at `84758ea` and `3e075d7` for the port
+faults and at `f275112` for the fifth output place. The outline that the
+53% rule gives is unchanged: die 215.136 x 166.320 um, core 210.816 x
+162.000 um.
 
 ## Targets and results
 
-Every figure comes from the mended RTL and its layout after the ECO stage,
-from the whole sign-off run on it (`runs/signoff_mended.rst`, figures in
-`runs/signoff.csv`) or from the project's own checks on the same build.
+Figures of the present RTL come from the sign-off run of bench, coverage
+and mutants on it (`runs/zeros_places.rst`), from the project's own checks
+and from its build up to the global route. Figures that need the routed
+layout are from the four-place layout (`runs/signoff_mended.rst`, figures
+in `runs/signoff.csv`) and say so.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 1111 ps, setup | +10.9 ps (extracted) | sign-off slack |
-| hold | no negative slack at any corner | +5.0 ps at FF, +11.7 ps at SS, +11.1 ps at TT, in both modes | sign-off slack |
-| register-port clock | 5000 ps | met in both modes at every corner | sign-off slack |
-| scan shift | 100 MHz | setup met by 4.73 ns at SS; shift simulation through all 20 chains passes | sign-off slack, mode `shift`; `make check-scan-shift-final` |
-| throughput, lowest lane | at least 0.95 bins per cycle | 0.9908 (workload, 10,631 cycles) | sign-off bench |
-| port rules of the interface | as specified | bench passes, with the port-fault checks in `rst_core` and `long_short`, which fail on the RTL before the mend; merge also at eight lanes | sign-off bench, `make check-merge-lanes8` |
-| withdrawn 256x128 shape | none in netlist or GDS | none in the synthesized and final netlists, the GDS, the views and the kit view | `make checks-final`, views check |
-| latent address to probability | at most 6 cycles | 6 cycles at most in the workload, map-write, register and long/short runs | `make check-latency` |
-| SLVT share | at most 28% of cells | 0.82% (943 of 114,904 cells) | `make check-vt-final` |
-| outline | 1.3:1, 53% utilization | core 210.816 x 162.000 um, 53.5% at the floorplan | `make checks` |
-| keep-out, pin sides, macro orientation, layers | as specified | pass on the routed database and the views | `make check-routed`, views check |
-| static IR drop | at most 2.5% per rail | 0.93% on VDD, 0.98% on VSS (estimate: abstract macros) | sign-off ir |
-| DRC and LVS | no error class beyond a stock block's | DRC passes (3 of 3 items); LVS passes with no open net (macros as black boxes) | sign-off drc and lvs |
-| routing | no violation, open or short | 0 of each, 602,832 um of wire | sign-off routing |
-| data slew and capacitance | Liberty limits | capacitance met; slew up to 349.0 ps against 320 ps on 23 pins of one net (open) | sign-off electrical |
-| clock slew | 60 ps at TT | 60.8 ps on 3 pins (open) | sign-off clocks |
-| register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | 51.0 ps at SS, 31.3 ps at FF; port-register skew 23.7 ps at SS against the 55.6 ps limit | `make check-skew`; sign-off clocks |
-| power | reported | 111.6 mW at TT on the workload (estimate) | sign-off power |
+| core clock at SS | 1111 ps, setup | +5.1 ps at the global route (estimate); four-place layout +10.9 ps extracted | global-route stage; sign-off slack |
+| hold | no negative slack at any corner | +8.8 ps at FF at the global route (estimate); four-place layout +5.0 ps at FF, +11.7 ps at SS, +11.1 ps at TT | global-route stage; sign-off slack |
+| register-port clock | 5000 ps | met at the global route; four-place layout met in both modes at every corner | global-route stage; sign-off slack |
+| scan shift | 100 MHz | four-place layout: setup met by 4.73 ns at SS, shift simulation through all 20 chains passes | sign-off slack, mode `shift`; `make check-scan-shift-final` |
+| throughput, lowest lane | at least 0.95 bins per cycle | 0.9913 (workload, 10,624 cycles) | sign-off bench |
+| zeros floor | at least 0.9 bins per cycle | 0.9438 at four lanes, 0.9420 at eight | sign-off bench, `make check-bench-lanes8` |
+| port rules of the interface | as specified | bench passes, with the port-fault checks in `rst_core` and `long_short`, which fail on the RTL before the mend; merge and zeros also at eight lanes | sign-off bench, `make check-bench-lanes8` |
+| withdrawn 256x128 shape | none in netlist or GDS | none in the synthesized netlist and the kit view; four-place layout: none in the final netlist, the GDS and the views | `make checks`; `make checks-final`, views check |
+| latent address to probability | at most 6 cycles | 6 cycles at most in the workload, map-write, register and long/short runs; the check fails on a lookup damaged to 7 | `make check-latency`, `make check-fault-latency` |
+| SLVT share | at most 28% of cells | four-place layout: 0.82% (943 of 114,904 cells) | `make check-vt-final` |
+| outline | 1.3:1, 53% utilization | core 210.816 x 162.000 um, 53.7% at the floorplan | `make checks` |
+| keep-out, pin sides, macro orientation, layers | as specified | pass at the floorplan and global placement; four-place layout: pass on the routed database and the views | `make checks`; `make check-routed`, views check |
+| static IR drop | at most 2.5% per rail | four-place layout: 0.93% on VDD, 0.98% on VSS (estimate: abstract macros) | sign-off ir |
+| DRC and LVS | no error class beyond a stock block's | four-place layout: DRC passes (3 of 3 items), LVS passes with no open net (macros as black boxes) | sign-off drc and lvs |
+| routing | no violation, open or short | no global-route overflow; four-place layout: 0 of each, 602,832 um of wire | global-route stage; sign-off routing |
+| data slew and capacitance | Liberty limits | four-place layout: capacitance met, slew up to 349.0 ps against 320 ps on 23 pins of one net (open) | sign-off electrical |
+| clock slew | 60 ps at TT | four-place layout: 60.8 ps on 3 pins (open) | sign-off clocks |
+| register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | four-place layout: 51.0 ps at SS, 31.3 ps at FF; port-register skew 23.7 ps at SS against the 55.6 ps limit | `make check-skew`; sign-off clocks |
+| power | reported | four-place layout: 111.6 mW at TT on the workload (estimate) | sign-off power |
 | lanes and macros | 4 to 8 lanes, 4 macros a lane | 4 lanes, 16 macros | `runs/trial_synthesis.rst` |
-| placed instances | 48,000 estimated; corrected plan at four lanes: about 110,000 before the clock tree, at most 121,000 routed | 119,548 routed, fillers aside | final stage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; three survivors, which no run catches, are listed in `runs/port_faults.rst` | sign-off mutants |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | sign-off coverage |
+| placed instances | 48,000 estimated; corrected plan at four lanes: about 110,000 before the clock tree, at most 121,000 routed | 119,089 at the global route, fillers aside | global-route stage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change nothing at the ports (`runs/mutant_survivors.rst`) | sign-off mutants |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off coverage |
 
 The requirements estimated about 48,000 placed instances. The design as
 specified does not meet that figure at any lane count: a lane holds about
@@ -131,7 +129,7 @@ The test command is `make test`; `.ci/run` installs what it needs and calls
 it. Stages keep a hash of their inputs, so a checkout laid anew with the
 same contents redoes nothing. `THREADS` (default 8) pins every tool's
 thread count, except the detailed route's, which `ROUTE_THREADS` (default
-12) pins. At 12 threads the route took 1 h 31 min on the mended RTL and
+12) pins. At 12 threads the route took 1 h 31 min on the four-place RTL and
 peaks at 41 GB, so it must run alone on a machine of 48 GB
 (`runs/port_faults.rst`). The ECO stage routes the block a second time,
 which takes as long (`runs/eco_stage.rst`).
