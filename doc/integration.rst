@@ -7,7 +7,10 @@ integrating level needs from the hand-off views. The behaviour at the ports
 is in *EDEC interface*. Figures below come from the layout of the mended
 RTL after the ECO stage, judged in the run record *Sign-off on the layout
 of the mended RTL*, unless a section names another run. The hand-off views
-are built from that layout.
+are built from that layout. It is the layout of the RTL before each lane
+got its fifth output place (commit ``f275112``), which changes no port and
+no pin. The present RTL's layout is not finished yet, so its figures and
+views will replace these.
 
 Hand-off views
 --------------
@@ -258,7 +261,8 @@ The block is not signed off. These items stand open:
 * data slew on one net, up to 349.0 ps against 320 ps at FF, and clock
   pin slew on three pins, 60.8 ps against 60 ps at TT, both after the ECO
   route, in the sign-off's pending list;
-* release 1.0 from a clean checkout, which is built in parts (run record
-  *Release 1.0*).
+* the layout of the present RTL, through the ECO stage and sign-off;
+* release 1.0 from a clean checkout of the present commit (run record
+  *Release 1.0* for the part built from an earlier one).
 
 Beside these, the models lack the derates (see Timing models).
