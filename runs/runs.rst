@@ -467,3 +467,12 @@ Area is standard-cell area without taps.
      - not routed
      - not recorded
      - ``zeros_places.rst``
+   * - five-place RTL, first route and ECO repair
+     - ECO repair (first route 2 h 05 min at 12 threads, no marker)
+     - +18.3 (extracted, flow's timer)
+     - 0
+     - +1.6 (FF, extracted)
+     - none
+     - 0 (router)
+     - not recorded
+     - ``zeros_places.rst``

@@ -125,3 +125,31 @@ The stage (``flow/5_1_grt.tcl``) now repairs setup once more after the
 legalization and legalizes again, which moved cells by 0.3 um in all.
 It ends with 119,089 instances, +5.1 ps setup and +8.8 ps hold, and no
 overflow (812,426 um of global route).
+
+The first detailed route, at 12 threads, took 2 h 05 min (7,981 s for the
+stage, beside the project's checks on two cores for part of it) and ended
+with no marker and 607,163 um of wire. Its passes left about what the
+route of the four-place RTL left:
+
+======== ====================== ======================
+pass     markers, five places   markers, four places
+======== ====================== ======================
+0        33,333                 33,009
+1        4,615                  4,182
+2        3,319                  2,963
+3        150                    137
+4 to 7   5, 2, 2, 0             0
+======== ====================== ======================
+
+The ECO repair (``flow/5_3_eco.tcl``) read the route's extraction at
++18.3 ps setup at SS and +1.6 ps hold at FF, with 81 pins within its slew
+margin and a clock pin slew of up to 132.3 ps at SS on four leaf nets::
+
+    [INFO FLW-0086] 4 clock nets over 75 ps at SS, 9 clock buffers added.
+    [INFO RSZ-0038] Inserted 16 buffers in 13 nets.
+    [INFO RSZ-0046] Found 396 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 479 hold buffers.
+    [INFO FLW-0081] 504 cells added, 1 resized, 999 nets changed, 495 wires removed.
+
+The second route, the threshold swaps, the final stage, the views and the
+whole sign-off run on this layout have not been run yet.

@@ -23,10 +23,12 @@ the slowest lane now reads 0.9420 at eight lanes and 0.9438 at four
 (`runs/zeros_places.rst`).
 
 The present RTL is being laid out from an empty build folder with the
-flow at commit `5daddf0`. It has reached the global route (+5.1 ps setup
-at SS, +8.8 ps hold at FF, both estimates, no overflow), and its first
-detailed route is running. Its ECO stage, second route and whole sign-off
-run are still to come. The layout of the four-place RTL before this change
+flow at commit `5daddf0`. It has reached the ECO repair: the global route
+gave +5.1 ps setup at SS and +8.8 ps hold at FF (estimates, no overflow),
+the first detailed route ended with no marker, and its extraction read
++18.3 ps setup and +1.6 ps hold, on which the ECO repair added 504 cells.
+The ECO route, the final stage and the whole sign-off run are still to
+come. The layout of the four-place RTL before this change
 (`runs/signoff_mended.rst`) passed 26 sign-off checks and failed on data
 slew on one net, on clock pin slew on one ECO leaf copy and on a bench
 fault since mended. Its figures are given below only where they are
@@ -65,8 +67,8 @@ in `runs/signoff.csv`) and say so.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 1111 ps, setup | +5.1 ps at the global route (estimate); four-place layout +10.9 ps extracted | global-route stage; sign-off slack |
-| hold | no negative slack at any corner | +8.8 ps at FF at the global route (estimate); four-place layout +5.0 ps at FF, +11.7 ps at SS, +11.1 ps at TT | global-route stage; sign-off slack |
+| core clock at SS | 1111 ps, setup | +18.3 ps on the first route's extraction, before the ECO; four-place layout +10.9 ps extracted | ECO repair stage; sign-off slack |
+| hold | no negative slack at any corner | +1.6 ps at FF on the first route's extraction, before the ECO; four-place layout +5.0 ps at FF, +11.7 ps at SS, +11.1 ps at TT | ECO repair stage; sign-off slack |
 | register-port clock | 5000 ps | met at the global route; four-place layout met in both modes at every corner | global-route stage; sign-off slack |
 | scan shift | 100 MHz | four-place layout: setup met by 4.73 ns at SS, shift simulation through all 20 chains passes | sign-off slack, mode `shift`; `make check-scan-shift-final` |
 | throughput, lowest lane | at least 0.95 bins per cycle | 0.9913 (workload, 10,624 cycles) | sign-off bench |
@@ -79,13 +81,13 @@ in `runs/signoff.csv`) and say so.
 | keep-out, pin sides, macro orientation, layers | as specified | pass at the floorplan and global placement; four-place layout: pass on the routed database and the views | `make checks`; `make check-routed`, views check |
 | static IR drop | at most 2.5% per rail | four-place layout: 0.93% on VDD, 0.98% on VSS (estimate: abstract macros) | sign-off ir |
 | DRC and LVS | no error class beyond a stock block's | four-place layout: DRC passes (3 of 3 items), LVS passes with no open net (macros as black boxes) | sign-off drc and lvs |
-| routing | no violation, open or short | no global-route overflow; four-place layout: 0 of each, 602,832 um of wire | global-route stage; sign-off routing |
+| routing | no violation, open or short | first route: no router marker, 607,163 um; four-place layout: 0 of each, 602,832 um of wire | route stage; sign-off routing |
 | data slew and capacitance | Liberty limits | four-place layout: capacitance met, slew up to 349.0 ps against 320 ps on 23 pins of one net (open) | sign-off electrical |
 | clock slew | 60 ps at TT | four-place layout: 60.8 ps on 3 pins (open) | sign-off clocks |
 | register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | four-place layout: 51.0 ps at SS, 31.3 ps at FF; port-register skew 23.7 ps at SS against the 55.6 ps limit | `make check-skew`; sign-off clocks |
 | power | reported | four-place layout: 111.6 mW at TT on the workload (estimate) | sign-off power |
 | lanes and macros | 4 to 8 lanes, 4 macros a lane | 4 lanes, 16 macros | `runs/trial_synthesis.rst` |
-| placed instances | 48,000 estimated; corrected plan at four lanes: about 110,000 before the clock tree, at most 121,000 routed | 119,089 at the global route, fillers aside | global-route stage |
+| placed instances | 48,000 estimated; corrected plan at four lanes: about 110,000 before the clock tree, at most 121,000 routed | 119,593 after the ECO repair, fillers aside | ECO repair stage |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change nothing at the ports (`runs/mutant_survivors.rst`) | sign-off mutants |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off coverage |
 
