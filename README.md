@@ -36,11 +36,11 @@ marked as such, because they are not figures of the present RTL.
 
 Open:
 
-- the layout of the present RTL through the ECO stage, its second route
-  (about 1 h 40 min on this machine) and the whole sign-off run; the ECO
+- the layout of the present RTL through its ECO route (about 1 h 40 min
+  on this machine), the final stage and the whole sign-off run; the ECO
   repair's present form, which repairs slew to 85% of the limit and splits
-  a slow clock leaf's far sinks into 15 um groups, runs there for the
-  first time;
+  a slow clock leaf's far sinks into 15 um groups, has run on it but its
+  result is not routed yet;
 - the two slew rows in `signoff/pending`, which give the four-place
   layout's figures until the present layout is signed off;
 - release 1.0: a clean clone of commit `172c2e8` reached the global route
