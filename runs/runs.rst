@@ -476,3 +476,12 @@ Area is standard-cell area without taps.
      - 0 (router)
      - not recorded
      - ``zeros_places.rst``
+   * - five-place RTL, second route (ECO route) and threshold swaps
+     - swap step (stopped on hold, FLW-0096)
+     - -205.3 after the route, -99.3 after the swaps (extracted, flow's timer)
+     - -1,032.8, then -165.3
+     - -3.5 (FF, extracted)
+     - none
+     - 0 (router)
+     - not recorded
+     - ``zeros_places.rst``

@@ -153,3 +153,45 @@ margin and a clock pin slew of up to 132.3 ps at SS on four leaf nets::
 
 The second route, the threshold swaps, the final stage, the views and the
 whole sign-off run on this layout have not been run yet.
+
+Second route and threshold swaps
+--------------------------------
+
+The ECO route (``flow/5_4_eco_route.tcl``, 12 threads, alone on the
+machine) took 2 h 30 min (router's own figure, peak 39,967 MB) and ended
+with no marker. Its extraction, against the repair stage's figures::
+
+    figure                     before        after
+    setup_wns                    18.3       -205.3
+    setup_tns                     0.0      -1032.8
+    hold_wns                      1.6         -3.5
+    hold_tns                      0.0         -4.3
+    slew                           81            0
+    clock_slew                  132.3         71.6
+
+The setup misses are the dispatcher's credit registers of substream 8
+(``u_dispatch.g_credit[8].room`` and ``count``), on the input path from
+``bs_lane[1]``. The input buffer at the west edge drives a net that runs
+about 100 um east to the dispatcher's decode logic, and a hold buffer
+(``hold19998``, HB4xp67) sits halfway along it and drives the register
+``u_dispatch.in_lane[1]`` together with two decode gates::
+
+     4   25.2  114.4   41.2 1027.9 ^ input14140/Y (BUFx3_ASAP7_75t_L)
+     3   13.2  256.3  201.5 1274.5 ^ hold19998/Y (HB4xp67_ASAP7_75t_L)
+                                  -205.3   slack (VIOLATED)
+
+Only the register needs the hold delay, but the decode gates see it too.
+The hold misses are three input pins of lane 2's context store
+(``waddr_in[1]`` at -3.48 ps, ``waddr_in[4]``, ``wdata_in[20]``).
+
+The swap step swapped 187 cells to SLVT and lifted setup to -99.3 ps
+(TNS -165.3 ps), and then stopped as it should on the hold miss::
+
+    [ERROR FLW-0096] Hold is negative after the swap (-3.5 ps).
+
+The final stage, the views and the whole sign-off run were not run on
+this layout. The next step is a repair of these six endpoints on the
+routed database: the hold buffer moved to the register's own pin, the
+decode gates joined to the input buffer's net again, and hold delay added
+at lane 2's context store. The route's databases are kept in the build
+folder.

@@ -22,13 +22,16 @@ holds two finished words while its substreams assemble the next ones, and
 the slowest lane now reads 0.9420 at eight lanes and 0.9438 at four
 (`runs/zeros_places.rst`).
 
-The present RTL is being laid out from an empty build folder with the
-flow at commit `5daddf0`. It has reached the ECO repair: the global route
-gave +5.1 ps setup at SS and +8.8 ps hold at FF (estimates, no overflow),
-the first detailed route ended with no marker, and its extraction read
-+18.3 ps setup and +1.6 ps hold, on which the ECO repair added 504 cells.
-The ECO route, the final stage and the whole sign-off run are still to
-come. The layout of the four-place RTL before this change
+The present RTL is laid out from an empty build folder with the flow at
+commit `5daddf0`, through the second (ECO) route. The first route ended
+with no marker and its extraction read +18.3 ps setup and +1.6 ps hold.
+The ECO repair added 504 cells, and the second route also ended with no
+marker, but its extraction read -205.3 ps setup at SS on three credit
+registers of the dispatcher, behind a hold buffer halfway along a 100 um
+input net, and -3.5 ps hold at FF on three pins of lane 2's context store.
+The threshold swaps lifted setup to -99.3 ps and the stage then stopped
+on the hold miss (`runs/zeros_places.rst`). The final stage and the whole
+sign-off run have not been run on this layout. The layout of the four-place RTL before this change
 (`runs/signoff_mended.rst`) passed 26 sign-off checks and failed on data
 slew on one net, on clock pin slew on one ECO leaf copy and on a bench
 fault since mended. Its figures are given below only where they are
@@ -36,11 +39,9 @@ marked as such, because they are not figures of the present RTL.
 
 Open:
 
-- the layout of the present RTL through its ECO route (about 1 h 40 min
-  on this machine), the final stage and the whole sign-off run; the ECO
-  repair's present form, which repairs slew to 85% of the limit and splits
-  a slow clock leaf's far sinks into 15 um groups, has run on it but its
-  result is not routed yet;
+- a repair on the routed database of the six endpoints that the second
+  route left short (three setup, three hold), then the final stage, the
+  views and the whole sign-off run;
 - the two slew rows in `signoff/pending`, which give the four-place
   layout's figures until the present layout is signed off;
 - release 1.0: a clean clone of commit `172c2e8` reached the global route
@@ -67,8 +68,8 @@ in `runs/signoff.csv`) and say so.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS | 1111 ps, setup | +18.3 ps on the first route's extraction, before the ECO; four-place layout +10.9 ps extracted | ECO repair stage; sign-off slack |
-| hold | no negative slack at any corner | +1.6 ps at FF on the first route's extraction, before the ECO; four-place layout +5.0 ps at FF, +11.7 ps at SS, +11.1 ps at TT | ECO repair stage; sign-off slack |
+| core clock at SS | 1111 ps, setup | -205.3 ps on the second route's extraction, -99.3 ps after the threshold swaps (open); four-place layout +10.9 ps extracted | ECO route and swap stages; sign-off slack |
+| hold | no negative slack at any corner | -3.5 ps at FF on the second route's extraction (open); four-place layout +5.0 ps at FF, +11.7 ps at SS, +11.1 ps at TT | ECO route and swap stages; sign-off slack |
 | register-port clock | 5000 ps | met at the global route; four-place layout met in both modes at every corner | global-route stage; sign-off slack |
 | scan shift | 100 MHz | four-place layout: setup met by 4.73 ns at SS, shift simulation through all 20 chains passes | sign-off slack, mode `shift`; `make check-scan-shift-final` |
 | throughput, lowest lane | at least 0.95 bins per cycle | 0.9913 (workload, 10,624 cycles) | sign-off bench |
@@ -81,7 +82,7 @@ in `runs/signoff.csv`) and say so.
 | keep-out, pin sides, macro orientation, layers | as specified | pass at the floorplan and global placement; four-place layout: pass on the routed database and the views | `make checks`; `make check-routed`, views check |
 | static IR drop | at most 2.5% per rail | four-place layout: 0.93% on VDD, 0.98% on VSS (estimate: abstract macros) | sign-off ir |
 | DRC and LVS | no error class beyond a stock block's | four-place layout: DRC passes (3 of 3 items), LVS passes with no open net (macros as black boxes) | sign-off drc and lvs |
-| routing | no violation, open or short | first route: no router marker, 607,163 um; four-place layout: 0 of each, 602,832 um of wire | route stage; sign-off routing |
+| routing | no violation, open or short | first and second route: no router marker; four-place layout: 0 of each, 602,832 um of wire | route stage; sign-off routing |
 | data slew and capacitance | Liberty limits | four-place layout: capacitance met, slew up to 349.0 ps against 320 ps on 23 pins of one net (open) | sign-off electrical |
 | clock slew | 60 ps at TT | four-place layout: 60.8 ps on 3 pins (open) | sign-off clocks |
 | register skew (clk flip-flops) | at most 60 ps at SS, the project's aim | four-place layout: 51.0 ps at SS, 31.3 ps at FF; port-register skew 23.7 ps at SS against the 55.6 ps limit | `make check-skew`; sign-off clocks |
